@@ -37,8 +37,8 @@ scan_in            in    8     south  scan chain inputs
 scan_out           out   8     south  scan chain outputs
 =================  ====  ====  =====  ==========================================
 
-The input budget is 3.9 ns on the ``s_axis`` ports and 4.9 ns on the
-``m_axis`` ports, in both directions. In functional use ``test_mode`` and
+The input and output delays are 3.9 ns on the ``s_axis`` ports and 4.9 ns on
+the ``m_axis`` ports. In functional use ``test_mode`` and
 ``scan_en`` are held at 0.
 
 2 Input Packets
@@ -156,8 +156,8 @@ Event                          Effect on the store
 =============================  =============================================
 ROI_BEGIN or MODEL_BEGIN       valid bit cleared, load opened
 ROI row or model load, clean   data written, load stays open
-packet of the store, load      packet discarded as malformed, load stays
-closed                         closed
+packet of the store, load      malformed, valid bit cleared, nothing
+closed                         written
 malformed packet of the store  valid bit cleared, load closed
 ROI_SIZE written (ROI store)   valid bit cleared, load closed
 ROI_COMMIT or MODEL_COMMIT     valid bit set if the load is open, then the
@@ -343,8 +343,8 @@ rotations   r - 1, r, r + 1, modulo ROTATIONS
 positions   x0 = min(max(2x - 3, 0), 8 W(l) - 8) to x0 + 7
 ==========  ==============================================================
 
-With fewer than three rotations a pose can appear twice in a group, and the
-tie rule keeps its first job. The best passing job of the group is written as
+With fewer than three rotations a pose appears two or three times in a
+group, and the tie rule keeps its first job. The best passing job of the group is written as
 a level-1 candidate, or at level 0 as a result beat. A group with no passing
 position writes nothing.
 
@@ -354,8 +354,10 @@ position writes nothing.
 The search ends when level 0 has no more groups. The trailer then follows
 the last result beat with DONE set. An ABORT during a search stops the issue
 of jobs, discards the jobs in flight and the candidates not yet sent, and ends
-the packet with a trailer with ABORTED set. An ABORT while no search runs is
-ignored.
+the packet with a trailer with ABORTED set. Result beats already queued
+for the stream leave ahead of that trailer. Its count fields give what was
+written before the abort, which depends on timing. An ABORT while no search
+runs is ignored.
 
 6 Concurrent Requests
 =====================
@@ -402,7 +404,8 @@ After the release the input parser discards beats up to and including the
 first beat with ``tlast``, because the front end is not reset with the
 engine and may be in the middle of a packet. The front end should send a
 one-beat null packet after an engine reset. The first beat of the result
-stream after the release is a lone trailer with RESET set.
+stream after the release is a lone trailer with RESET set and a MALFORMED
+count of 0.
 
 A running BIST is ended by ``rst_n``. The fail and done bits are cleared.
 A new BIST needs the TAP's request to be seen low first.
@@ -420,7 +423,8 @@ sequence. The search and the input and result streams are not affected.
 8 Test Access Port
 ==================
 
-The TAP follows IEEE 1149.1 with a 4-bit instruction register, whose capture
+The TAP controller follows IEEE 1149.1 (state machine, instruction register
+and bypass register) with a 4-bit instruction register, whose capture
 value is 0001. Test-Logic-Reset selects BYPASS. The instructions are
 listed below, and every other code selects BYPASS.
 
@@ -443,8 +447,12 @@ is at a packet boundary with ``s_axis_tready`` low and no write is pending. It
 runs March C- on the pyramid banks, then the model banks, then the candidate
 banks, for each group whose bit is set in GROUPS. FAIL bit i belongs to
 pyramid bank i for i from 0 to 7, to model bank i - 8 for i from 8 to 11 and
-to candidate bank i - 12 for i of 12 and 13. A FAIL bit is set when a read
+to candidate bank i - 12 for i of 12 and 13, numbered as in the
+specification's memory maps. A FAIL bit is set when a read
 of its macro differs from the expected word. DONE is set when the last
 group has finished, and RUNNING is high while BIST runs. FAIL and DONE are
-cleared at the next BIST start. The whole test takes about 18,000 cycles of
+cleared at the next BIST start. A REQUEST that falls while BIST runs ends
+it, with RUNNING low, DONE clear and FAIL as found so far. A request with
+GROUPS of 0 touches no memory and sets DONE at once. The block has no
+boundary register, and ``tdo`` has no high-impedance state. The whole test takes about 18,000 cycles of
 ``clk`` with all three groups.

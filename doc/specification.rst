@@ -1,0 +1,782 @@
+.. ===========================================================================
+..  specification.rst   architecture, floorplan and clocking of uhuru_sme
+.. ===========================================================================
+
+=========================
+Uhuru-SME Specification
+=========================
+
+1 Design
+========
+
+Uhuru-SME is the shape-match engine of the camera's vision SoC. It finds a
+trained shape in a region of interest (ROI) of a gradient-direction image, at
+any of its trained rotations and scales. The model is a table of poses. Each
+pose is a list of pretransformed points, and each point gives a row offset, a
+column offset and an expected direction. The score of a pose at a position is
+the sum, over its points, of the cosine of the difference between the
+expected direction and the direction found in the image.
+
+The engine scores every pose at every position of the coarsest of three
+pyramid levels and keeps the best passing match of each block of eight
+positions. It then refines each survivor on the two finer levels and sends
+the level-0 matches out on the result stream. Ports, packets, registers,
+results and resets, as they are seen from outside, are specified in
+Uhuru-SME Interface and are not repeated here.
+
+The block ``uhuru_sme`` is hardened flat in IHP SG13G2 at 103 MHz
+(9.708 ns), with about 31,000 standard cells and 14 SRAM macros, and it has
+one sign-off level. No unit is hardened as a partition, because the design
+lays out flat in minutes and a partition boundary would cut the bank
+crossbar. The number of point engines is the parameter ENGINES, planned as 4.
+Trial synthesis may accept 2 or 3, at the cost in throughput given in
+section 3.3.
+
+The figures in this document are planned budgets or data from the PDK.
+Nothing has been synthesized, placed or simulated yet, and measured figures
+will be added from the recorded runs. Figures that rest on the typical-only
+power data of the SRAM datasheets are estimates and are marked so.
+
+2 Units
+=======
+
+The units and their first estimates for ENGINES = 4 are listed below. Each
+unit has one clock gate beside the root (section 6.3).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 14 8 8
+
+   * - Unit
+     - Function
+     - Macros
+     - Flops
+     - Cells
+   * - ingest
+     - skid buffer, packet parser, length and distinct-row checks, register file, load and valid state
+     -
+     - 400
+     - 2,500
+   * - pyramid_store
+     - row and level addressing, bank write path, read capture
+     - 8 x 512x64
+     - 700
+     - 3,500
+   * - model_store
+     - load path, pair select, read capture
+     - 4 x 1024x64
+     - 350
+     - 1,800
+   * - sequencer
+     - job generator, eight job slots, entry issue
+     -
+     - 300
+     - 2,200
+   * - point_decode
+     - point position, validity, bank, word and offset, bank address crossbar
+     -
+     - 350
+     - 2,800
+   * - bank_crossbar
+     - 8 banks to 4 engines, 512 bits, byte alignment
+     -
+     - 256
+     - 2,500
+   * - point_engine x 4
+     - 8 direction differences and cosine look-ups
+     -
+     - 400
+     - 4,800
+   * - score_adder x 8, bound_unit
+     - per-position sums, accumulation in eight slot contexts, stop decision
+     -
+     - 1,400
+     - 4,500
+   * - candidate_tracker
+     - group contexts, best results, ping-pong store
+     - 2 x 256x48
+     - 300
+     - 2,500
+   * - result_stream
+     - result FIFO, AXI4-Stream master, reset trailer
+     -
+     - 200
+     - 1,000
+   * - mbist
+     - March C- controller, memory ownership, one collar per macro
+     -
+     - 250
+     - 1,800
+   * - tap
+     - IEEE 1149.1 TAP controller, instruction and BIST data registers (tck)
+     -
+     - 80
+     - 500
+   * - clock_reset
+     - reset synchronizers, unit clock gates
+     -
+     - 20
+     - 200
+   * - Total
+     -
+     - 14
+     - 5,006
+     - 30,600
+
+The flop and cell counts of a replicated unit are totals for all its copies.
+The cell total is before repair, close to the 31,000 of the size estimate.
+SRAMs, clock gates and synchronizers are instantiated only through the
+wrappers ``sram_512x64``, ``sram_1024x64``, ``sram_256x48``, ``clock_gate``,
+``sync_2ff`` and ``reset_sync``.
+
+Two later decisions add flops that the first estimate does not count. The
+eight group contexts of the candidate tracker (section 5.2) hold about
+55 bits each, or about 440 flops. The eight-entry result FIFO (section 5.3)
+holds 8 x 65 = 520 flops, where the estimate gave result_stream 200 flops in
+all. Together they raise the total to about 5,750 flops. Their cells are
+not in the table and will be counted at the first synthesis.
+
+3 Search Pipeline
+=================
+
+3.1 Stages
+----------
+
+A job is one pose at eight consecutive positions (x0 to x0 + 7) of one row.
+A model entry holds four points, one for each point engine. The sequencer
+holds eight job slots and issues one entry a cycle, from slot
+(cycle mod 8), so every running job issues an entry every eight cycles.
+
+The stages for ENGINES = 4 are given below. Where a stage ends in an SRAM
+input, the logic from the previous stage's flops goes straight to the macro
+pins, because the SRAM samples its own inputs.
+
+=====  =====  ==================================================  ================
+Cycle  Stage  Work                                                Placed in
+=====  =====  ==================================================  ================
+0      IS     next entry of the slot, or the first entry of a     spine
+              new job, the model address and the enable of the
+              one pair that holds the entry
+1      MR     model SRAM read, DOUT captured in flops at the      model channels
+              macro pins
+2      PD     row and column of the four points, validity,        spine
+              bank, word and byte offset, registered
+3      PA     bank address crossbar, addresses and enables into   pyramid channels
+              the pyramid SRAMs
+4      PR     pyramid SRAM read, DOUT captured at the pins        pyramid channels
+5      XB     row-bank select, parity swap, byte shift, span      spine
+              registers
+6      SC     direction differences, cosine table, validity,      spine
+              32 score registers
+7      AC     eight adder trees, accumulation in the slot's       spine
+              context (the first entry loads it), bound
+              compare, stop
+8      IS     the same slot issues again and sees the stop        spine
+=====  =====  ==================================================  ================
+
+3.2 Bound Loop
+--------------
+
+The entry issued by a slot in cycle 0 is read from the model store in
+cycle 1 and reaches AC in cycle 7. The slot's next turn is cycle 8, so the
+stop decision for an entry is always known before the job's next entry
+issues. The stop reaches the issue stage seven cycles after the model read,
+inside the eight cycles that the bound loop is allowed.
+
+A stopped job issues nothing more, so no read is speculative and no SRAM is
+enabled for an access that goes unused. A word outside the level is never
+read, and a point whose valid bit is clear reads no pyramid bank. The bound
+test is given in Uhuru-SME Interface, section 5.3. Its factor of 256 is the
+largest score of one entry (four points of 64).
+
+One more pipeline stage would need a ninth slot. The stop would then reach
+the issue stage eight cycles after the read, which still meets the limit, so
+that stage is the reserve for wire timing.
+
+3.3 Throughput
+--------------
+
+A job of E entries holds its slot for 8E cycles, so eight busy slots finish
+one job every E cycles. The entries of a pose are packed with one point per
+class of row offset modulo 4, so E is the largest number of the pose's
+points in one row class.
+
+A balanced 64-point pose has 16 points in each class, so E = 16 and one pose
+at eight positions takes 16 cycles. This is the throughput target
+(``bench_pose_cycles`` at most 16), measured on balanced poses. An unbalanced
+pose takes longer. The outline of a 40 x 9 rectangle at 0 degrees has its top
+and bottom edges eight rows apart, in the same row class, and puts 52 of its
+64 points there, so it needs 52 entries and 52 cycles.
+
+With ENGINES = 2 or 3 each entry takes two passes, and a balanced pose takes
+32 cycles. ENGINES therefore stays at 4 unless trial synthesis shows that the
+target cannot be met with it.
+
+As an example, a top level of 48 x 32 pixels with 72 poses runs
+192 x 72 = 13,824 jobs, about 221,000 cycles or 2.1 ms with balanced
+64-point poses and the bound off.
+
+A slot waits only in three cases: a new block or group needs a free
+context (section 5.2), a level-0 group needs a result credit (section 5.3),
+and a level starts only when every context of the level above has retired.
+
+4 Memory Maps
+=============
+
+4.1 Pyramid Store
+-----------------
+
+The pyramid store has eight 512x64 banks. Row y, word w of level l is held
+in bank
+
+  b = 2 (y mod 4) + (w mod 2)
+
+at address
+
+  BASE(l) + (y div 4) ceil(W(l) / 2) + (w div 2)
+
+where W(l) is the level's width in words of eight pixels. Word w holds
+pixels 8w to 8w + 7 in the layout of Uhuru-SME Interface, section 2.4. The
+levels at the largest ROI (192 x 128 pixels) are laid out as follows.
+
+=====  ==========  ======  ==================  =======
+Level  W(l) words  H(l)    Words in each bank  BASE(l)
+=====  ==========  ======  ==================  =======
+0      24          128     32 x 12 = 384       0
+1      12          64      16 x 6 = 96         384
+2      6           32      8 x 3 = 24          480
+=====  ==========  ======  ==================  =======
+
+The three levels fill 504 of the 512 words. A smaller ROI uses the same
+bases with its own W(l).
+
+A span at column c needs word c div 8 and, unless c mod 8 is 0, the next
+word, which has the other parity. The four points of an entry have distinct
+row offsets modulo 4, so they fall in four row classes, and each engine reads
+only the even and odd bank of its own class. No bank ever serves two
+engines. Pyramid bank b is BIST fail bit b.
+
+4.2 Model Store
+---------------
+
+The model store has four 1024x64 banks in two pairs. Entry e (0 to 2047) is
+held at address e div 2 of pair e mod 2. Points 0 and 1 are in the low bank
+(bits 31:0 and 63:32), and points 2 and 3 in the high bank, each in the
+layout of Uhuru-SME Interface, section 2.3. Model bank 2 x pair + half
+(half 0 for the low bank) is BIST fail bit 8 + that number.
+
+IS enables only the pair that holds the entry, so one pair is read in each
+cycle. The entries of a pose are consecutive (Uhuru-SME Interface,
+section 5.2), so a job reads the two pairs in turn.
+
+The ingest assembles an entry from its two beats and checks that its valid
+points have distinct row offsets modulo 4 before anything is written. A
+clean entry is written to both banks of its pair in one cycle. An entry
+that breaks the rule is not written and makes its packet malformed.
+
+4.3 Candidate Store
+-------------------
+
+The candidate store has two 256x48 banks used in turn. Level-2 candidates
+are written to candidate bank 0 and read by level 1, and level-1 candidates
+are written to candidate bank 1 and read by level 0. Candidate k of a level
+is at address k, in write order. Candidate banks 0 and 1 are BIST fail bits
+12 and 13.
+
+An entry has the layout below, which matches bits 45:0 of a result beat.
+
+=======  ==========================
+Bits     Field
+=======  ==========================
+7:0      column x
+14:8     row y
+21:15    rotation
+24:22    scale
+45:25    score, signed
+46       valid
+47       0
+=======  ==========================
+
+The top level writes at most one candidate for each block of eight
+positions, which is at most 6 x 32 = 192 at 48 x 32 pixels. Every
+refinement group writes at most one, so level 1 also writes at most 192, and
+the 256-entry store never fills.
+
+5 Search Control
+================
+
+5.1 Search Order
+----------------
+
+The search order is given in Uhuru-SME Interface, sections 5.4 and 5.5. The
+top level runs row by row and block by block, with the poses innermost. A
+level-1 or level-0 group for one candidate holds at most 27 jobs (three rows,
+three scales and three rotations). A level starts only when every context of
+the level above has retired, because it reads that level's final candidate
+count.
+
+5.2 Group Contexts
+------------------
+
+The candidate tracker has eight group contexts. A context is allocated, in
+order, to a top-level block or a refinement group when the group's first job
+is taken by a slot. When no context is free, the sequencer waits. Each slot
+carries the tag of its job's context.
+
+A context holds the group's best passing result so far, a count of running
+jobs and a flag that all of the group's jobs have issued. When a job leaves
+AC, after its last entry or after a bound stop, its best passing position is
+offered to the context and the running count goes down by one. The context
+keeps its held result on an equal score.
+
+This keeps the tie rule of Uhuru-SME Interface, section 5.2, without a job
+index. The bound stops only jobs that can no longer pass, so only a job that
+runs to its last entry offers a result. Every job of a level has the same
+entry count and never waits once it has started, so the jobs that run to the
+end finish in issue order.
+
+A context completes when all of its jobs have issued and none is running.
+Contexts retire in allocation order. The oldest context, once complete,
+writes its best result as a candidate on levels 2 and 1, or as a result beat
+on level 0, or writes nothing when no position passed, and is then freed.
+The output order is therefore the order of the top-level blocks, and it
+depends neither on the bound nor on timing. This matters because, with the
+bound on, the last pose of a block can stop after a few entries and leave AC
+long before the earlier poses of the same block that run to their end.
+
+Every running job belongs to one context and there are eight slots, but a
+complete context also holds its place until the contexts before it retire.
+A new group can therefore wait for a context. This never deadlocks, because
+the oldest context either has a running job or is complete and retires.
+
+5.3 Result Credits
+------------------
+
+The result FIFO in result_stream has eight entries. The search keeps a credit
+counter that starts at eight, goes down when a beat is pushed and up when a
+beat leaves on ``m_axis``. One credit is always kept for the trailer. A
+level-0 group reserves a credit before its first job issues, and the credit
+is released when the group retires without a result or when its result beat
+is accepted. At most seven level-0 groups are therefore open at once.
+
+While the host bridge holds ``m_axis_tready`` low, the credits run out and
+new level-0 groups wait, so the search is throttled and no result is lost.
+The lone trailer after ``rst_n`` is sent by result_stream itself from an
+empty FIFO and takes no credit.
+
+5.4 Loads, Starts and Aborts
+----------------------------
+
+Each store has a load state and a valid bit, managed by the ingest as
+Uhuru-SME Interface, section 2.5, gives. ROI_BEGIN or MODEL_BEGIN clears the
+store's valid bit and opens its load. A reset, a BIST start, a malformed
+packet of the store or a write to ROI_SIZE closes the load. A commit sets the
+valid bit only while the load is still open, so a store is valid only after
+an unbroken load since its own begin write.
+
+A START while no search runs is checked as Uhuru-SME Interface, section 5.1,
+gives. A START during a search is dropped and sets START_DROPPED in the
+trailer of the running search, and it gets no trailer of its own. ROI and
+model packets are held at their header while a search runs.
+
+An ABORT stops the issue of jobs, discards the jobs in flight, the open
+contexts and the candidates not yet written, and ends the packet with a
+trailer with ABORTED set.
+
+6 Clocks, Resets and Modes
+==========================
+
+6.1 Clocks and Modes
+--------------------
+
+The block has two clocks, ``clk`` and ``tck``, which are asynchronous to each
+other. Every clock has a setup uncertainty of 0.3 ns and a hold uncertainty
+of 0.05 ns. Each timing mode below has its own SDC.
+
+=====  =========  =========  ===================================================
+Mode   clk        tck        Case analysis
+=====  =========  =========  ===================================================
+func   9.708 ns   100 ns     test_mode 0, scan_en 0, BIST enable register 0
+mbist  9.708 ns   100 ns     test_mode 0, scan_en 0, BIST enable register free
+shift  40 ns      100 ns     test_mode 1, scan_en 1
+=====  =========  =========  ===================================================
+
+Setup and hold are checked in every mode at the slow corner (1.08 V, 125 C)
+and at the fast corner, with 5% OCV. The fast corner pairs the cells'
+library at 1.32 V and -40 C with the SRAMs' views at 1.32 V and -55 C, the
+nearest that the PDK provides.
+
+Only the BIST control and status cross between the two clocks, and every
+bit passes through its own two-flop synchronizer. REQUEST and GROUPS go into
+``clk``, and the controller acts on a rising REQUEST one cycle after it is
+seen, so that GROUPS has settled. FAIL, DONE and RUNNING go into ``tck``.
+DONE is set only after the last FAIL update, so a capture that shows DONE
+also shows the final FAIL bits.
+
+6.2 Resets
+----------
+
+``rst_n`` asserts asynchronously and is released through ``reset_sync``, a
+two-flop synchronizer. What it does at the ports is given in Uhuru-SME
+Interface, section 7.1. In test_mode the synchronizers are bypassed, so that
+scan controls every reset directly.
+
+A ``rst_n`` during BIST clears the controller's flops at once, so A_BIST_EN
+and every memory enable fall together and the guard cycle before the change
+is not kept. This is accepted because the BIST start has already cleared both
+valid bits, so no store contents of value can be lost.
+
+The TAP's flops are reset directly and asynchronously by ``trst_n``, with no
+synchronizer, so the TAP follows ``tms`` from the first rising ``tck`` after
+the release, as IEEE 1149.1 requires. ``tms`` must be high while ``trst_n``
+rises. The state machine then stays in Test-Logic-Reset whichever rising
+``tck`` first sees the release. ``trst_n`` clears the BIST request, and the
+BIST controller then ends a running BIST with the exit sequence of
+section 7.2. The search is not affected by ``trst_n``.
+
+6.3 Clock Gating
+----------------
+
+Clock gating has two levels. A unit gate (``clock_gate``, an
+``sg13g2_slgcp_1`` whose test enable is ``scan_en``) for each unit stands
+beside the root. Group gates for each register group and for each SRAM stand
+beneath the unit gates, placed in the middle of their channel or group. At
+least 95% of the flops are behind a gate. The ungated ones are the reset
+synchronizers and the TAP on ``tck``, about 100 flops or 2%.
+
+Each SRAM's A_CLK and A_BIST_CLK are tied to one gated net, whose gate opens
+for a functional access or for a BIST access of its group. Both pins share
+the net because the Liberty views time A_DOUT from A_CLK alone. At idle every
+gate is closed, and only the root, the gate inputs and leakage draw power.
+
+6.4 Clock Insertion Budget
+--------------------------
+
+Insertion delay must stay within 3.0 ns at the slow corner for every sink,
+with the PDK's fanout limit of 8 on every clock net. The budget is built up
+from the stages of the tree as follows.
+
+=============================  ========  ==============================================
+Stage                          Delay ns  Basis
+=============================  ========  ==============================================
+pin to root                    0.50      south-centre pin to the spine centre,
+                                         about 1,000 um
+root to unit gates             0.16      about 13 unit gates need one buffer level
+                                         at a fanout of 8
+unit gate                      0.30
+trunk to group gates           1.00      wide, double-spaced wires, the farthest
+                                         flops about 3.1 mm from the pin
+group gate                     0.30
+leaf buffering                 0.45      a 64-flop group over about 760 um needs two
+                                         buffer levels at a fanout of 8
+Total                          2.71      2.85 with a 5% late derate
+=============================  ========  ==============================================
+
+The margin to 3.0 ns is thin, so the tree is built and measured at the first
+placement. Only the model SRAMs' clocks are advanced, by up to 0.3 ns,
+because their read is the longest path (section 9.1).
+
+7 Test
+======
+
+7.1 Scan
+--------
+
+Scan uses eight chains, stitched by location after the first global
+placement. Each holds about 620 flops in the first estimate, or about 710
+with the additions of section 2. A load then takes about 710 x 40 ns =
+28 us at the 25 MHz shift clock. The TAP's flops are not on the chains,
+because they run on ``tck``. A chain never ends on the first stage of a
+synchronizer. ``scan_en`` is buffered as a tree and is the test enable of
+every clock gate.
+
+7.2 Memory BIST
+---------------
+
+BIST runs March C-, ten operations a word, at 103 MHz on three groups in
+turn. All banks of a group are tested in parallel, as follows.
+
+==========  =====  ======  ======
+Group       Banks  Words   Cycles
+==========  =====  ======  ======
+pyramid     8      512     5,120
+model       4      1,024   10,240
+candidate   2      256     2,560
+Total       14             17,920
+==========  =====  ======  ======
+
+With the guard cycles and the compare latency of each group the test takes
+about 18,000 cycles, or about 175 us.
+
+The mbist unit owns the memories during a test. Its controller broadcasts the
+address, the commands and the data background. A collar beside each macro
+compares the DOUT held in the functional capture flops with the expected
+background and keeps a sticky fail bit. A read accessed at the end of cycle
+t is captured at the end of cycle t + 1 and compared in cycle t + 2, so the
+compare has a full cycle. Every functional enable is gated off while its
+group's A_BIST_EN is 1.
+
+The conditions for a start and the outcomes when a BIST meets a search or a
+packet are given in Uhuru-SME Interface, sections 6 and 8. A new BIST needs
+the request to have been seen low, also after ``rst_n``.
+
+Every A_MEN and A_BIST_MEN is held low for one cycle before and one cycle
+after A_BIST_EN changes, as the SRAM datasheet requires. The A_BIST_EN pins
+have no timing arc in the Liberty views, so the mbist SDC bounds the net from
+the enable register to them with a one-period set_max_delay. The guard
+cycle relies on that net settling within one cycle.
+
+8 Floorplan
+===========
+
+8.1 Outline
+-----------
+
+The outline is a rectangle of 1.4:1, long from west to east, at 53%
+utilization counted over macros and cells. The macro areas follow from the
+PDK's LEF sizes, as below.
+
+========  ================  =====  ==========
+Macro     Size um           Count  Area mm2
+========  ================  =====  ==========
+512x64    784.48 x 191.34   8      1.201
+1024x64   784.48 x 336.46   4      1.056
+256x48    596.48 x 118.78   2      0.142
+Total                       14     2.398
+========  ================  =====  ==========
+
+With about 0.65 mm2 of cells after repair (planned), the core area is
+(2.398 + 0.65) / 0.53 = 5.75 mm2, which at 1.4:1 is about 2,840 x 2,030 um.
+The outline is fixed at RTL freeze from the measured cell area.
+
+8.2 Macro Placement
+-------------------
+
+The macros stand in two columns, with the logic spine between them. The
+west column holds row classes 0 and 1 (pyramid banks 0 to 3) and model
+pair 0, and the east column row classes 2 and 3 (banks 4 to 7) and model
+pair 1. Macros are placed in R0 and MX only. An SRAM's pins lie on its south
+edge in R0, so an R0 macro faces the channel below it and an MX macro the
+channel above. Each column is stacked from the north as follows.
+
+=========  ==========================  ==========================  ===========
+Position   West column                 East column                 Orientation
+=========  ==========================  ==========================  ===========
+1          pyramid bank 0              pyramid bank 4              R0
+channel 1  row class 0                 row class 2
+2          pyramid bank 1              pyramid bank 5              MX
+3          pyramid bank 2              pyramid bank 6              R0
+channel 2  row class 1                 row class 3
+4          pyramid bank 3              pyramid bank 7              MX
+5          model bank 0 (pair 0 low)   model bank 2 (pair 1 low)   R0
+channel 3  model pair 0                model pair 1
+6          model bank 1 (pair 0 high)  model bank 3 (pair 1 high)  MX
+=========  ==========================  ==========================  ===========
+
+A span reads the even and odd word of one row class, so both banks that it
+reads face one channel.
+
+The stack is 4 x 191.34 + 2 x 336.46 = 1,438 um high. The core height of
+about 2,030 um leaves about 590 um for the three channels, or about 195 um
+each, less the small gaps kept between macros that stand back to back. The
+Metal5 supply buses run in the margin between core and die, outside the
+channels. The spine is 2,840 - 2 x 784.48 = 1,270 um wide between the
+columns, or about 1,250 um inside the macro halos.
+
+The candidate stores stand at the north and south edges of the spine, east
+of the centre line, facing inward. Candidate bank 0 is at the north in R0
+and bank 1 at the south in MX. Each is 596.48 um wide and fits in the
+spine's east half of about 630 um.
+
+8.3 Logic and Pins
+------------------
+
+The engines, the crossbar and the adders are placed in the spine between
+the heights of channels 1 and 2. The sequencer and point decode are placed
+below them, towards the model channels. The tracker and the result stream
+are on the east side, and the TAP and the BIST controller at the south-west
+of the spine near the test pins. Capture flops stand at the SRAM pins in the
+channels.
+
+The pins are placed as follows. The stream pins sit at the height of
+channel 2, so that their wires reach the spine along the channel instead of
+crossing a macro on Metal5 alone.
+
+=====  ==========================================  =====  ==========================
+Edge   Ports                                       Pins   Position
+=====  ==========================================  =====  ==========================
+west   s_axis_tdata, tvalid, tlast, tready         67     channel 2, about 1,150 um
+                                                          above the south edge
+east   m_axis_tdata, tvalid, tlast, tready         67     channel 2, as on the west
+south  clk                                         1      centre
+south  rst_n, tck, trst_n, tms, tdi, tdo,          24     within the spine's span
+       test_mode, scan_en, scan_in, scan_out
+=====  ==========================================  =====  ==========================
+
+Sixty-seven pins in one channel are at a pitch of about 2.5 um.
+
+8.4 Routing and Power Grid
+--------------------------
+
+Signals route on Metal1 to Metal5. The SRAMs use metal up to Metal4, so only
+Metal5 crosses a macro.
+
+The grid has Metal1 rails, horizontal Metal5 straps and vertical TopMetal1
+straps. The Metal5 straps cross the SRAMs' Metal4 supply stripes, and both
+VDD! and VDDARRAY! connect to VDD. Supply enters at five TopMetal2 taps for
+each rail, in the order below, and no other TopMetal2 is drawn.
+
+=====  ===================================
+Edge   Taps, west to east
+=====  ===================================
+north  VDD, VSS, VDD, VSS, VDD
+south  VSS, VDD, VSS, VDD, VSS
+=====  ===================================
+
+Because the taps alternate, each TopMetal1 strap is fed from one end only.
+The platform's stock straps (2.2 um at a 75.6 um pitch, about 3% cover for
+each net) would drop about 48 mV at 1.25 times full-load power, against a
+limit of 24 mV. The strap widths are therefore set from the drop budget, at
+about 6% TopMetal1 cover for each net, and Metal5 buses along the north and
+south edges spread each tap's current.
+
+9 Budgets
+=========
+
+9.1 SRAM Reads and Wire Reach
+-----------------------------
+
+The SRAM reads set the cycle. The read times at the slow corner are those of
+the SRAM datasheets, and the table gives the time left for wire and skew to
+the capture flops after the setup uncertainty of 0.3 ns and about 0.2 ns of
+flop setup.
+
+========  =============  ============  ============
+Macro     Clock to DOUT  With 5% OCV   Left ns
+========  =============  ============  ============
+1024x64   7.35 ns        7.72 ns       1.49
+512x64    6.48 ns        6.80 ns       2.40
+256x48    5.32 ns        5.59 ns       3.62
+========  =============  ============  ============
+
+The model read leaves about 1.5 ns, so its capture flops must stand at the
+pins. PD and PA carry a point from a model channel to any pyramid channel, up
+to about 3.5 mm, which is why point decode is split into two stages. XB
+carries up to about 1.7 mm. The BIST compare has a full cycle after the
+capture flops.
+
+9.2 Power
+---------
+
+Full load is a top-level search with the bound off and every engine busy. In
+each cycle all eight pyramid banks and one model pair are read, and the
+candidate stores take only one write a block. The SRAM power at 103 MHz,
+from the datasheets' typical figures, is estimated below.
+
+=========  ======  =============  ==========  =====
+Macro      uW/MHz  mW at 103 MHz  Busy banks  mW
+=========  ======  =============  ==========  =====
+512x64     91.4    9.4            8           75.3
+1024x64    118.1   12.2           2           24.3
+256x48     55.1    5.7            0           0
+Total                                         99.6
+=========  ======  =============  ==========  =====
+
+With about 46 mW of standard cells (planned), full load is about 146 mW, or 122 mA a
+rail at 1.2 V (estimate). Standard-cell power at idle must stay within 15% of
+the standard-cell power at full load, and during ROI load (one beat every
+cycle, engines waiting) within 35%. Idle therefore leaves only the root, the
+unit gates' inputs and leakage.
+
+9.3 IR Drop
+-----------
+
+Static drop must stay within 2% of 1.2 V (24 mV) at 1.25 times full-load
+power. Drop scales with current, so at the measured full-load power the limit
+is 2% / 1.25 = 1.6%, or 19 mV, and the sign-off limit is set so. Shared
+evenly, full load puts about 24 mA through each tap.
+
+10 Verification
+===============
+
+10.1 Reference Model
+--------------------
+
+A bit-exact reference model of the search is written from Uhuru-SME
+Interface before the RTL. It predicts every result beat and trailer from the
+loaded stores and registers, and the self-checking testbench compares the
+result stream with it beat by beat.
+
+10.2 Testbench Runs
+-------------------
+
+The testbench runs below are planned. Every run checks the result stream
+against the reference model and the ports' handshakes.
+
+============  ===================================================================
+Run           Stimulus and checks
+============  ===================================================================
+workload      sustained search on balanced 64-point poses with the bound off,
+              measures ``bench_pose_cycles`` and gives the full-load activity
+idle          clock running after a load with no traffic, gives the idle activity
+roi_load      one ROI beat every cycle with the engines waiting, gives the ROI
+              load activity
+bound         bound on, results equal to the bound-off reference, an assertion
+              that no SRAM enable is driven for a stopped job or an unused word,
+              directed cases ``block_order`` and ``start_drop``
+refine        parts at pose 0, at the last rotation and scale and at the ROI
+              corners, directed cases ``largest_pose`` and ``many_candidates``
+              (more passing jobs than candidate entries)
+backpressure  ``m_axis_tready`` held low for long spells, every result kept and
+              in block order
+reset_core    ``rst_n`` in mid-packet on each stream and during BIST, a
+              transfer in the first cycle after the release, directed case
+              ``after_reset``
+reset_tap     ``trst_n`` in mid-shift and during BIST, with ``tms`` sequences
+              from the first rising ``tck`` after the release
+bist          all groups and group masks, a start during BIST, BIST during a
+              load, a start and a request in one cycle, ``rst_n`` after a
+              finished BIST, and an assertion on the guard cycles
+errors        long, short and unknown packets, illegal register values, a
+              rejected model entry, refused starts, a start after BIST,
+              directed cases ``load_interrupt`` and ``abort``
+============  ===================================================================
+
+The directed case ``load_interrupt`` breaks a load with a BIST start, with
+``rst_n``, with a malformed packet and with a ROI_SIZE write, then commits and
+checks that the store stays invalid. It also sends a START while a second load
+is half done and checks that the start is refused.
+
+10.3 Sign-off
+-------------
+
+The sign-off command checks the testbench on the RTL and the netlists,
+coverage and mutants, equivalence, clock-domain crossings, setup and hold in
+every mode at the slow and fast corners with extracted parasitics and 5% OCV,
+port budgets, slew, capacitance and fanout, placement, routing, antennas,
+the power grid, static IR drop, DRC and LVS. The limits are those of this
+specification and are kept in the sign-off configuration.
+
+10.4 Project Scripts
+--------------------
+
+The checks below are not made by the sign-off command and will be written
+as the project's own scripts. None exists yet.
+
+===========================  =================================================
+Script                       Check
+===========================  =================================================
+scan shift                   simulation of a shift through every chain
+four-state                   short four-state simulation of the final
+                             netlist, no control output unknown after reset
+final-netlist BIST           BIST of all 14 macros on the final netlist
+power                        idle, ROI load and full load from testbench
+                             activity, against section 9.2
+clock tree                   insertion delay at every corner and the share of
+                             gated flops, against section 6
+IR and taps                  static drop on the full-load activity and the
+                             current through each tap
+floorplan                    utilization, keep-outs, pin sides and heights,
+                             macro orientation, chains and routing layers,
+                             run in CI
+===========================  =================================================
