@@ -64,8 +64,9 @@ Every header field is checked before any beat of the packet is written, and
 every data beat is checked against the expected length before it is
 written. A packet that fails a check is malformed. It is discarded up to and
 including its ``tlast`` beat, it is counted in the trailer's malformed count,
-and when it is a model load or an ROI row it clears the valid bit of its store
-and closes that store's load (section 2.5). Beats already written by a short
+and when it is a model load or an ROI row sent while its store's load is
+open, it clears the valid bit of that store and closes the load (section
+2.5). Beats already written by a short
 packet stay in the store, but the store can only be made valid again by a new
 load.
 
@@ -156,8 +157,8 @@ Event                          Effect on the store
 =============================  =============================================
 ROI_BEGIN or MODEL_BEGIN       valid bit cleared, load opened
 ROI row or model load, clean   data written, load stays open
-packet of the store, load      malformed, valid bit cleared, nothing
-closed                         written
+packet of the store, load      malformed, nothing written, valid bit
+closed                         unchanged
 malformed packet of the store  valid bit cleared, load closed
 ROI_SIZE written (ROI store)   valid bit cleared, load closed
 ROI_COMMIT or MODEL_COMMIT     valid bit set if the load is open, then the

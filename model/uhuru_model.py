@@ -431,7 +431,7 @@ class Engine:
             first = (data >> 32) & 0x7FF
             count = (data >> 16) & 0xFFF
             if not self.model_open:
-                self.drop(last, "model")
+                self.drop(last)
             elif count == 0 or first + count > MODEL_ENTRIES or last:
                 self.drop(last, "model")
             else:
@@ -444,7 +444,7 @@ class Engine:
             words, rows = level_size(self.registers[ROI_SIZE] & 0x1F,
                                      (self.registers[ROI_SIZE] >> 8) & 0xFF, min(level, 2))
             if not self.roi_open:
-                self.drop(last, "roi")
+                self.drop(last)
             elif level == 3 or y >= rows or last:
                 self.drop(last, "roi")
             else:
