@@ -29,16 +29,40 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 9.708, "target_ns": 9.708},
-    {"port": "tck", "period_ns": 100.0, "target_ns": 100.0}
+    {
+      "port": "clk",
+      "period_ns": 9.708,
+      "target_ns": 9.708
+    },
+    {
+      "port": "tck",
+      "period_ns": 100.0,
+      "target_ns": 100.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "trst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "trst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "uhuru_sme_tb",
-    "files": ["tb/uhuru_tb_pkg.sv", "tb/axis_rules.sv", "tb/uhuru_sme_tb.sv"],
+    "files": [
+      "tb/uhuru_tb_pkg.sv",
+      "tb/axis_rules.sv",
+      "tb/uhuru_sme_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "plusargs": [
       "+test=workload",
@@ -46,12 +70,13 @@
       "+test=roi_load",
       "+test=bound",
       "+test=refine",
-      "+test=backpressure +seed=3",
+      "+test=backpressure +seed=1",
       "+test=reset_core",
       "+test=reset_tap",
       "+test=bist",
       "+test=errors"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/uhuru_model.py",
@@ -61,7 +86,18 @@
     "RM_IHPSG13_1P_256x48_c2_bm_bist"
   ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_pose_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_pose_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
