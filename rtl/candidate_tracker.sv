@@ -350,10 +350,15 @@ module candidate_tracker
   logic [7:0]  level2_count;
   logic [7:0]  level1_count;
   logic [7:0]  result_count;
+  logic        trailer_push;
   logic        entry_clk;
 
   assign retire = !flush && context_busy[tail] && context_issued[tail] && (context_running[tail] == 4'd0);
   assign retire_result = retire && context_found[tail] && (level == 2'd0);
+
+  // A trailer needs a credit that the beat pushed in this cycle leaves free
+  assign trailer_push = trailer_request && (credits > 4'(result_push));
+  assign trailer_done = trailer_push;
 
   // score, scale, rotation, y, x as in the result beat
   assign retire_entry = {context_score[tail], context_scale[tail], context_rotation[tail], context_y[tail], context_x[tail]};
@@ -373,15 +378,13 @@ module candidate_tracker
       write_pending <= 1'b0;
       result_push   <= 1'b0;
       result_last   <= 1'b0;
-      trailer_done  <= 1'b0;
       level2_count  <= '0;
       level1_count  <= '0;
       result_count  <= '0;
     end else begin
       write_pending <= retire && context_found[tail] && (level != 2'd0);
-      result_push   <= retire_result || (trailer_request && !trailer_done && !result_push && (credits != 4'd0));
+      result_push   <= retire_result || trailer_push;
       result_last   <= !retire_result;
-      trailer_done  <= trailer_request && !trailer_done && !result_push && (credits != 4'd0);
 
       if (flush) begin
         head       <= '0;
@@ -404,7 +407,7 @@ module candidate_tracker
           default: result_count <= result_count + 8'd1;
         endcase
       end
-      if (trailer_done) begin
+      if (trailer_push) begin
         level2_count <= '0;
         level1_count <= '0;
         result_count <= '0;
@@ -525,9 +528,10 @@ module candidate_tracker
     );
   end
 
+  // Open during reset, so that the fail flags reset without a reset edge
   clock_gate u_collar_gate (
     .clk         (clk),
-    .enable      (bist_compare || bist_clear),
+    .enable      (bist_compare || bist_clear || !reset_n),
     .test_enable (scan_en),
     .gated_clk   (collar_clk)
   );
@@ -558,6 +562,8 @@ module candidate_tracker
         else $error("candidate_tracker: functional enable while the group is under BIST");
       assert (!(result_push && (credits == 4'd0)))
         else $error("candidate_tracker: result pushed without a credit");
+      assert (credits <= 4'(RESULT_FIFO_DEPTH))
+        else $error("candidate_tracker: more credits than FIFO entries");
       assert (!(context_open && (open_count == 4'd8)))
         else $error("candidate_tracker: context opened while all eight are busy");
     end

@@ -546,14 +546,22 @@ module ingest
   //  Malformed count
   // ==========================================================================
 
-  // A packet counted in the cycle of a trailer push belongs to the next trailer
+  // A packet is counted a cycle late. The trailer of a refused start is
+  // pushed two cycles after its START beat, and the packet taken in between
+  // belongs to the next trailer.
+  logic malformed_late;
+
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
+      malformed_late  <= 1'b0;
       malformed_count <= 8'd0;
-    end else if (malformed_clear) begin
-      malformed_count <= {7'd0, malformed};
-    end else if (malformed && malformed_count != 8'hFF) begin
-      malformed_count <= malformed_count + 8'd1;
+    end else begin
+      malformed_late <= malformed;
+      if (malformed_clear) begin
+        malformed_count <= {7'd0, malformed_late};
+      end else if (malformed_late && malformed_count != 8'hFF) begin
+        malformed_count <= malformed_count + 8'd1;
+      end
     end
   end
 
@@ -597,6 +605,7 @@ module ingest
                      || start
                      || abort
                      || malformed_clear
+                     || malformed_late
                      || bist_clear
                      || ready_next != s_axis_tready;
 

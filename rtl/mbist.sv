@@ -45,6 +45,8 @@ module mbist
 
   logic       request_sync;
   logic [2:0] groups_sync;
+  logic [1:0] sync_fill;
+  logic       sync_settled;
 
   sync_2ff u_request_sync (
     .clk      (clk),
@@ -61,6 +63,18 @@ module mbist
       .data_out (groups_sync[group])
     );
   end
+
+  // The synchronizers read low for two cycles after reset, which must not
+  // count as the request seen low
+  always_ff @(posedge mbist_clk or negedge reset_n) begin
+    if (!reset_n) begin
+      sync_fill <= 2'b00;
+    end else begin
+      sync_fill <= {sync_fill[0], 1'b1};
+    end
+  end
+
+  assign sync_settled = sync_fill[1];
 
   // ==========================================================================
   //  Start and abort
@@ -170,7 +184,7 @@ module mbist
       bist_clear   <= go;
       if (go) begin
         armed <= 1'b0;
-      end else if (lost) begin
+      end else if (lost && sync_settled) begin
         armed <= 1'b1;
       end
 
@@ -276,7 +290,8 @@ module mbist
   assign clock_enable = state != STATE_IDLE
                      || go
                      || request_seen != (request_sync && armed)
-                     || (lost && !armed);
+                     || (lost && !armed)
+                     || !sync_settled;
 
   // ==========================================================================
   //  Assertions

@@ -144,9 +144,10 @@ module model_store
     );
   end
 
+  // Open during reset, so that the fail flags reset without a reset edge
   clock_gate u_collar_gate (
     .clk         (clk),
-    .enable      (bist_compare | bist_clear),
+    .enable      (bist_compare | bist_clear | ~reset_n),
     .test_enable (scan_en),
     .gated_clk   (collar_clk)
   );

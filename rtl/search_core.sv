@@ -59,64 +59,72 @@ module search_core
   logic       adder_clk;
   logic       tracker_clk;
 
+  logic       reset_active;
+
   // Collars compare only inside their own group's test
   for (genvar group = 0; group < 3; group++) begin : g_bist_active
     assign bist_active[group] = bist_select[group] | bist_enable[group] | bist_clear;
   end
 
+  // Every gate is open during reset. A simulator that starts with the reset
+  // already low sees no reset edge, so the gated flops take their reset
+  // values from these clock edges instead.
+  assign reset_active = ~reset_n;
+
   clock_gate u_sequencer_gate (
     .clk         (clk),
-    .enable      (search_busy | start),
+    .enable      (search_busy | start | reset_active),
     .test_enable (scan_en),
     .gated_clk   (sequencer_clk)
   );
 
   clock_gate u_model_gate (
     .clk         (clk),
-    .enable      (search_busy | model_write | model_write_busy | bist_active[GROUP_MODEL]),
+    .enable      (search_busy | model_write | model_write_busy | bist_active[GROUP_MODEL] | reset_active),
     .test_enable (scan_en),
     .gated_clk   (model_clk)
   );
 
   clock_gate u_decode_gate (
     .clk         (clk),
-    .enable      (search_busy),
+    .enable      (search_busy | reset_active),
     .test_enable (scan_en),
     .gated_clk   (decode_clk)
   );
 
   clock_gate u_pyramid_gate (
     .clk         (clk),
-    .enable      (search_busy | roi_write | pyramid_write_busy | bist_active[GROUP_PYRAMID]),
+    .enable      (search_busy | roi_write | pyramid_write_busy | bist_active[GROUP_PYRAMID] | reset_active),
     .test_enable (scan_en),
     .gated_clk   (pyramid_clk)
   );
 
   clock_gate u_crossbar_gate (
     .clk         (clk),
-    .enable      (search_busy),
+    .enable      (search_busy | reset_active),
     .test_enable (scan_en),
     .gated_clk   (crossbar_clk)
   );
 
   clock_gate u_engine_gate (
     .clk         (clk),
-    .enable      (search_busy),
+    .enable      (search_busy | reset_active),
     .test_enable (scan_en),
     .gated_clk   (engine_clk)
   );
 
   clock_gate u_adder_gate (
     .clk         (clk),
-    .enable      (search_busy),
+    .enable      (search_busy | reset_active),
     .test_enable (scan_en),
     .gated_clk   (adder_clk)
   );
 
-  // Credits return while the host drains the results of a finished search
+  // Credits return while the host drains the results of a finished search,
+  // and a refused start pushes its trailer with the sequencer idle
   clock_gate u_tracker_gate (
     .clk         (clk),
-    .enable      (search_busy | result_pop | bist_active[GROUP_CANDIDATE]),
+    .enable      (search_busy | start | result_push | result_pop | bist_active[GROUP_CANDIDATE] | reset_active),
     .test_enable (scan_en),
     .gated_clk   (tracker_clk)
   );

@@ -169,11 +169,41 @@ module sequencer
   );
 
   // ==========================================================================
+  //  Start checks
+  // ==========================================================================
+
+  // A refused start is decided in its own cycle from the live registers, so
+  // that its trailer leaves before the packets behind it are counted and the
+  // next START finds the sequencer idle.
+  logic                    shape_legal;
+  logic [11:0]             pose_count;
+  logic [LEVELS-1:0]       level_fits;
+  logic                    poses_fit;
+  logic                    start_refused;
+  logic [LEVELS-1:0][22:0] table_end;
+
+  assign shape_legal = (config_live.rotations != 8'd0) && (config_live.rotations <= 8'd128)
+                    && (config_live.scales != 4'd0) && (config_live.scales <= 4'd8);
+  assign pose_count  = 12'(config_live.rotations) * 12'(config_live.scales);
+
+  for (genvar check = 0; check < LEVELS; check++) begin : g_level_fits
+    assign table_end[check]  = 23'(config_live.model_base[check])
+                             + 23'(pose_count[10:0]) * 23'(config_live.pose_entries[check]);
+    assign level_fits[check] = (config_live.pose_entries[check] != 12'd0)
+                            && (config_live.pose_entries[check] <= 12'd2048)
+                            && (table_end[check] <= 23'd2048);
+  end
+
+  assign poses_fit     = shape_legal && (&level_fits);
+  assign start_refused = !roi_valid || !model_valid || !poses_fit;
+
+  // ==========================================================================
   //  Search control
   // ==========================================================================
 
   logic       refused_roi;
   logic       refused_model;
+  logic       refused_poses;
   logic       start_dropped;
   logic       abort_pending;
   logic       aborted;
@@ -188,6 +218,7 @@ module sequencer
       level         <= 2'd2;
       refused_roi   <= 1'b0;
       refused_model <= 1'b0;
+      refused_poses <= 1'b0;
       start_dropped <= 1'b0;
       abort_pending <= 1'b0;
       aborted       <= 1'b0;
@@ -198,27 +229,31 @@ module sequencer
       end
 
       case (search_state)
+        // A refused start waits in the trailer state only while the
+        // result FIFO has no credit for its trailer
         SEARCH_IDLE: begin
           if (start) begin
-            search_state  <= SEARCH_CHECK;
             refused_roi   <= !roi_valid;
             refused_model <= !model_valid;
+            refused_poses <= !poses_fit;
             start_dropped <= 1'b0;
-            abort_pending <= 1'b0;
+            abort_pending <= abort;
             aborted       <= 1'b0;
+            if (!start_refused) begin
+              search_state <= SEARCH_CHECK;
+            end else if (!trailer_done) begin
+              search_state <= SEARCH_TRAILER;
+            end
           end
         end
 
-        // An abort before the checks end is kept, because a refused
-        // start has no search to abort.
+        // The walk computes the scale strides of the pose table
         SEARCH_CHECK: begin
           if (abort) begin
             abort_pending <= 1'b1;
           end
           if (check_done) begin
-            if (refused_roi || refused_model || pose_refused) begin
-              search_state <= SEARCH_TRAILER;
-            end else if (abort || abort_pending) begin
+            if (abort || abort_pending) begin
               search_state <= SEARCH_TRAILER;
               aborted      <= 1'b1;
             end else begin
@@ -271,18 +306,25 @@ module sequencer
 
   assign search_busy     = search_state != SEARCH_IDLE;
   assign flush           = (search_state == SEARCH_DRAIN) || ((search_state == SEARCH_TRAILER) && aborted);
-  assign trailer_request = search_state == SEARCH_TRAILER;
+  assign trailer_request = (search_state == SEARCH_TRAILER)
+                        || ((search_state == SEARCH_IDLE) && start && start_refused);
 
   // START_DROPPED, REFUSED_POSES, REFUSED_MODEL, REFUSED_ROI, RESET, ABORTED, DONE
-  assign trailer_status = {
-    start_dropped,
-    pose_refused,
-    refused_model,
-    refused_roi,
-    1'b0,
-    aborted,
-    !(refused_roi || refused_model || pose_refused || aborted)
-  };
+  always_comb begin
+    if (search_state == SEARCH_IDLE) begin
+      trailer_status = {1'b0, !poses_fit, !model_valid, !roi_valid, 3'b000};
+    end else begin
+      trailer_status = {
+        start_dropped,
+        refused_poses,
+        refused_model,
+        refused_roi,
+        1'b0,
+        aborted,
+        !(refused_roi || refused_model || refused_poses || aborted)
+      };
+    end
+  end
 
   // ==========================================================================
   //  Level geometry
@@ -385,7 +427,7 @@ module sequencer
 
     clock_gate u_slot_gate (
       .clk         (clk),
-      .enable      ((issue_slot == 3'(slot)) && (model_read || continue_ready)),
+      .enable      (((issue_slot == 3'(slot)) && (model_read || continue_ready)) || !reset_n),
       .test_enable (scan_en),
       .gated_clk   (slot_clk)
     );
@@ -479,6 +521,8 @@ module sequencer
         else $error("sequencer: stopped job issued another entry");
       assert (!model_read || (search_state == SEARCH_RUN))
         else $error("sequencer: model read outside a running search");
+      assert (!((search_state == SEARCH_CHECK) && check_done && pose_refused))
+        else $error("sequencer: pose table passed the start check but failed the walk");
     end
   end
 
