@@ -1,0 +1,154 @@
+# ============================================================================
+#  Makefile   build of the shape-match engine
+# ============================================================================
+
+TOP      := uhuru_sme
+BUILD    := build
+FLOW_DIR := $(BUILD)/flow
+STAMPS   := $(FLOW_DIR)/stamps
+
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+include flow/config.mk
+include tools/tools.mk
+
+.PHONY: all synth floorplan place equivalence check-floorplan picture clean
+all: place check-floorplan picture
+
+# ----------------------------------------------------------------------------
+#  Sources and kit views
+# ----------------------------------------------------------------------------
+
+RTL      ?= rtl/uhuru_pkg.sv $(filter-out rtl/uhuru_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+FLOW_SDC ?= constraints/func.sdc
+
+# The functional constraints source their neighbours
+SDC_FILES := $(sort $(wildcard $(dir $(FLOW_SDC))*.sdc))
+
+TECH_LEF  := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+CELL_LEFS := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(ADDITIONAL_LEFS)
+SLOW_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)
+DONT_USE  := sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
+
+# ----------------------------------------------------------------------------
+#  Content stamps
+# ----------------------------------------------------------------------------
+
+# A stage depends on the checksum of its inputs, never on their dates,
+# because the checkout is laid anew while the build folder is kept.
+# $(1) stamp, $(2) files, $(3) name of the variable that holds its settings
+define content_stamp
+$(STAMPS)/$(1).sum: FORCE
+	$$(file >$$@.new,$$($(3)))
+	@sha256sum $(2) >> $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+$(shell mkdir -p $(STAMPS))
+
+# ----------------------------------------------------------------------------
+#  Synthesis
+# ----------------------------------------------------------------------------
+
+SYNTH_DIR := $(FLOW_DIR)/synth
+NETLIST   := $(SYNTH_DIR)/$(TOP).v
+
+SYNTH_SETTINGS = $(TOP) $(SLOW_LIBS) $(DONT_USE) $(value synthesize)
+$(eval $(call content_stamp,synth,$(RTL) $(SDC_FILES) tools/synth.tcl,SYNTH_SETTINGS))
+
+$(NETLIST): $(STAMPS)/synth.sum
+	$(call synthesize,$(RTL),$(FLOW_SDC),$(SYNTH_DIR))
+
+synth: $(NETLIST)
+
+# ----------------------------------------------------------------------------
+#  Floorplan and placement
+# ----------------------------------------------------------------------------
+
+RESULTS := $(FLOW_DIR)/results/ihp-sg13g2/$(TOP)/base
+
+FLOORPLAN_SCRIPTS := flow/config.mk flow/stack.tcl flow/floorplan.tcl flow/tracks.tcl \
+                     flow/pins.tcl flow/scan_swap.tcl flow/macro_place.tcl \
+                     flow/tapcell.tcl flow/pdn.tcl flow/supply_taps.tcl \
+                     flow/check_grid.tcl flow/scan_domain.tcl
+PLACE_SCRIPTS     := flow/scan_stitch.tcl
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+       DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(FLOW_DIR)) \
+       FLOW_SDC=$(abspath $(FLOW_SDC)) $(LAYOUT_EXE)
+
+$(eval $(call content_stamp,floorplan,$(FLOORPLAN_SCRIPTS) $(SDC_FILES),ORFS))
+$(eval $(call content_stamp,place,$(PLACE_SCRIPTS),ORFS))
+
+$(RESULTS)/2_floorplan.odb: $(NETLIST) $(STAMPS)/floorplan.sum
+	mkdir -p $(RESULTS)
+	cp $(NETLIST) $(RESULTS)/1_2_yosys.v
+	cp $(FLOW_SDC) $(RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth do-2_1_floorplan do-2_2_floorplan_macro do-2_3_floorplan_tapcell \
+	        do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
+
+$(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb $(STAMPS)/place.sum
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp do-3_4_place_resized \
+	        do-3_5_place_dp do-3_place do-3_place.sdc
+
+floorplan: $(RESULTS)/2_floorplan.odb
+
+# ----------------------------------------------------------------------------
+#  Placed views and timing
+# ----------------------------------------------------------------------------
+
+PLACED     := $(FLOW_DIR)/placed
+PLACED_DEF := $(PLACED)/$(TOP).def
+
+REPORT_SETTINGS = $(SLOW_LIBS) $(value layout_script)
+$(eval $(call content_stamp,report,flow/report_place.tcl flow/check_grid.tcl $(SDC_FILES),REPORT_SETTINGS))
+
+$(PLACED_DEF): $(RESULTS)/3_place.odb $(STAMPS)/report.sum
+	mkdir -p $(PLACED)
+	PLACED_DB=$(RESULTS)/3_place.odb PLACED_DIR=$(PLACED) FLOW_SDC=$(FLOW_SDC) TOP=$(TOP) \
+	PLATFORM_DIR=$(PLATFORM_DIR) \
+	TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" SLOW_LIBS="$(SLOW_LIBS)" \
+	  $(call layout_script,flow/report_place.tcl,$(PLACED)/report.log)
+	sed -n '/^Placed timing/,/cell area/p' $(PLACED)/report.log
+	cat $(PLACED)/worst_paths.rpt
+
+place: $(PLACED_DEF)
+
+check-floorplan: $(PLACED_DEF)
+	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --config flow/config.mk \
+	  --lef $(TECH_LEF) $(CELL_LEFS)
+
+PICTURE_SETTINGS = $(CELL_LEFS)
+$(eval $(call content_stamp,picture,flow/picture.tcl,PICTURE_SETTINGS))
+
+$(PLACED)/$(TOP).png: $(PLACED_DEF) $(STAMPS)/picture.sum
+	PICTURE_DEF=$(PLACED_DEF) PICTURE_PNG=$@ TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" \
+	QT_QPA_PLATFORM=offscreen openroad -no_init -threads $(TOOL_THREADS) -exit flow/picture.tcl \
+	  > $(PLACED)/picture.log 2>&1 || { tail -20 $(PLACED)/picture.log; exit 1; }
+
+picture: $(PLACED)/$(TOP).png
+
+# ----------------------------------------------------------------------------
+#  Equivalence of the placed netlist
+# ----------------------------------------------------------------------------
+
+EQ_DIR := $(realpath $(BUILD))/flow/equivalence
+
+EQUIVALENCE_SETTINGS = $(SLOW_LIBS) $(value prove_equivalence)
+$(eval $(call content_stamp,equivalence,$(EQUIVALENCE_JOB) $(RTL),EQUIVALENCE_SETTINGS))
+
+$(FLOW_DIR)/equivalence.pass: $(PLACED_DEF) $(STAMPS)/equivalence.sum
+	$(call prove_equivalence,$(RTL),$(PLACED)/$(TOP).functional.v,$(SYNTH_DIR)/stages,$(EQ_DIR))
+	touch $@
+
+equivalence: $(FLOW_DIR)/equivalence.pass
+
+# ----------------------------------------------------------------------------
+#  Clean
+# ----------------------------------------------------------------------------
+
+# Each part of the build adds its own recipe.
+clean::
+	rm -rf $(FLOW_DIR)
