@@ -152,3 +152,34 @@ equivalence: $(FLOW_DIR)/equivalence.pass
 # Each part of the build adds its own recipe.
 clean::
 	rm -rf $(FLOW_DIR)
+
+# ----------------------------------------------------------------------------
+#  Model, cases and sign-off
+# ----------------------------------------------------------------------------
+
+SIGNOFF_CONFIG := signoff/uhuru_sme.toml
+SIGNOFF_OUT    := $(BUILD)/signoff
+
+.PHONY: cases cases-check bench early signoff ci
+
+cases:
+	python3 tests/gen_cases.py
+
+cases-check:
+	python3 model/uhuru_model.py --self-test
+	python3 tests/gen_cases.py --check
+
+# Testbench on the RTL, with coverage and mutants
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants \
+	  --out $(SIGNOFF_OUT)/bench
+
+# Constraints and taps of every mode on the placed design
+early: $(PLACED_DEF)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(SIGNOFF_OUT)/early
+
+# Checks of every landing
+ci: cases-check bench place check-floorplan equivalence early
+
+clean::
+	rm -rf $(SIGNOFF_OUT)

@@ -14,4 +14,4 @@ foreach {control value} {
 } {
   lappend options -display_option [list $control $value]
 }
-save_image -width 1400 {*}$options $::env(PICTURE_PNG)
+save_image -width 800 {*}$options $::env(PICTURE_PNG)
