@@ -2,9 +2,9 @@
 ..  r01_first_synthesis.rst   first synthesis of the full RTL
 .. ===========================================================================
 
-==================================
+===================================
 r01 First Synthesis of the Full RTL
-==================================
+===================================
 
 The full RTL at ENGINES = 4, with all 14 macros, was synthesized at the slow
 corner with the tech LEF for wire estimates, registers kept by name and
