@@ -17,9 +17,9 @@ concern ordinary operation, L1 to L4 limits, errors and mode changes, and
 B1 to B5 budgets. A second review of the revised architecture found the
 cases S1 to S5. Every fix below is part of Uhuru-SME Specification.
 
-Nothing has been simulated, synthesized or placed yet, so every test and
-run named below is planned. The testbench runs and directed cases are those
-of Uhuru-SME Specification, section 10.2.
+The testbench runs and directed cases are those of Uhuru-SME
+Specification, section 10.2. A run marked as passing names the recorded run
+in which it passed; the rest are planned.
 
 2 Findings
 ==========
@@ -47,7 +47,7 @@ The findings, their fixes and the tests that cover them are listed below.
        speculative. The cost is eight accumulator contexts, about 1,300
        flops.
      - bound, with an assertion that no SRAM enable is driven for a stopped
-       job or an unused word, and workload (planned)
+       job or an unused word, and workload (passes, run r02)
    * - R2
      - With 72 poses over a full ROI (13,824 top-level jobs), a tray of 11
        parts passes about 264 times, more than the 256-entry candidate store
@@ -57,7 +57,7 @@ The findings, their fixes and the tests that cover them are listed below.
        positions writes at most one candidate, its best. At most 192
        candidates are written, so the store never fills.
      - refine, directed case ``many_candidates``, every part checked against
-       the reference model (planned)
+       the reference model (passes, run r02)
    * - R3
      - Refining pose 0 reached pose -1, read as pose 1,023 in another
        level's entries. Rotation 35 of 36 refined rotation 0 of the next
@@ -68,7 +68,7 @@ The findings, their fixes and the tests that cover them are listed below.
        and scales, rows and positions clip to the level. Scores are 21 bits
        signed.
      - refine, with parts at pose 0, at the last rotation and at the ROI
-       corners, and directed case ``largest_pose`` (planned)
+       corners, and directed case ``largest_pose`` (passes, run r02)
    * - R4
      - The outline of a 40 x 9 rectangle at 0 degrees puts 52 of 64 points
        in one row class, so it needs 52 entries and 52 cycles. With 2 or 3
@@ -77,7 +77,7 @@ The findings, their fixes and the tests that cover them are listed below.
      - The entry count E is the largest row-class count. The 16-cycle target
        holds for a balanced 64-point pose, the unbalanced case is stated in
        the specification, and ENGINES stays 4.
-     - workload, ``bench_pose_cycles`` at most 16 on balanced poses (planned)
+     - workload, ``bench_pose_cycles`` at most 16 on balanced poses (passes, run r02)
    * - R5
      - A point read from the west model pair must address a bank at the
        upper channel of the east column, at least 2.9 mm away and 3.5 mm from
@@ -85,7 +85,8 @@ The findings, their fixes and the tests that cover them are listed below.
      - medium
      - Point decode is split into PD in the spine and PA at the pyramid
        channels. The bound loop still closes in eight cycles.
-     - sign-off timing at the slow corner (planned)
+     - placed timing at the slow corner, +0.154 ns (run r03); sign-off timing
+       (planned)
    * - L1
      - ``rst_n`` asserts during beat 10 of a 24-beat ROI row. The front end,
        not reset, then sends beat 11, which the idle ingest takes as a header
@@ -97,7 +98,7 @@ The findings, their fixes and the tests that cover them are listed below.
        result stream first sends a lone trailer with RESET.
      - reset_core, with a reset in mid-packet on each stream, a transfer in
        the first cycle after the release, and directed case ``after_reset``
-       (planned)
+       (passes, run r02)
    * - L2
      - A search start during BIST drove A_MEN on macros with A_BIST_EN at 1.
        A BIST started during a model load let one more beat write in the
@@ -110,7 +111,7 @@ The findings, their fixes and the tests that cover them are listed below.
        wait during BIST, the search wins a tie, enables are held low in the
        guard cycles, and BIST needs a fresh rising request.
      - bist, with a start during BIST, BIST during a load, the tie, ``rst_n``
-       after a finished BIST, and an assertion on the guard cycles (planned)
+       after a finished BIST, and an assertion on the guard cycles (passes, run r02)
    * - L3
      - A level-0 ROI row 17 with 25 beats wrote its word 24 over word 0 of
        row 21 before ``tlast`` showed it malformed. A rejected model entry
@@ -122,7 +123,7 @@ The findings, their fixes and the tests that cover them are listed below.
        a clean load, are cleared by ``rst_n``, errors and BIST, and a start
        is refused while either is clear.
      - errors, with long, short and unknown packets, a rejected entry and a
-       start after BIST, each checking the store and the trailer (planned)
+       start after BIST, each checking the store and the trailer (passes, run r02)
    * - L4
      - The Liberty views time A_DOUT from A_CLK only, so with A_BIST_CLK on a
        separate gate branch the mbist mode timed BIST reads from the wrong
@@ -167,7 +168,7 @@ The findings, their fixes and the tests that cover them are listed below.
        alone.
      - low
      - The stream pins sit at the height of channel 2.
-     - floorplan check in CI, pin sides and heights (planned)
+     - floorplan check in CI, pin sides and heights (passes, run r03)
    * - B5
      - ROI and model packets are held during a search, so an ABORT written
        after one waits until the search has ended.
@@ -183,7 +184,7 @@ The findings, their fixes and the tests that cover them are listed below.
      - ROI_BEGIN and MODEL_BEGIN clear the valid bit and open the load.
        Reset, BIST start, a malformed packet of the store or a ROI_SIZE write
        close it, and a commit sets the valid bit only while it is open.
-     - errors, directed case ``load_interrupt``, and bist (planned)
+     - errors, directed case ``load_interrupt``, and bist (passes, run r02)
    * - S2
      - With the bound on, the last pose of a block stops after a few
        entries and leaves AC first. The block's candidate was written then,
@@ -194,7 +195,7 @@ The findings, their fixes and the tests that cover them are listed below.
        running jobs, and every slot tagged with its context. A context
        completes when all its jobs have issued and none is running, and
        contexts retire in allocation order, so results leave in block order.
-     - bound, directed case ``block_order`` (planned)
+     - bound, directed case ``block_order`` (passes, run r02)
    * - S3
      - While the host bridge holds ``m_axis_tready`` low, level-0 groups go
        on finding results and the output FIFO fills, so later results are
@@ -203,7 +204,7 @@ The findings, their fixes and the tests that cover them are listed below.
      - A level-0 group reserves a FIFO credit before it starts, released when
        it ends without a result or when its beat is accepted. One credit is
        always kept for the trailer.
-     - backpressure (planned)
+     - backpressure (passes, run r02)
    * - S4
      - With ``trst_n`` released through a two-flop synchronizer, the TAP
        ignores ``tms`` on the first two rising ``tck`` edges, while IEEE
@@ -212,11 +213,11 @@ The findings, their fixes and the tests that cover them are listed below.
      - medium
      - The TAP's flops are reset directly and asynchronously by ``trst_n``,
        and ``tms`` must be high while ``trst_n`` rises.
-     - reset_tap (planned)
+     - reset_tap (passes, run r02)
    * - S5
      - The outcome of a START written during a running search was not
        defined.
      - medium
      - The START is dropped and sets START_DROPPED in the running search's
        trailer, with no trailer of its own.
-     - bound, directed case ``start_drop`` (planned)
+     - bound, directed case ``start_drop`` (passes, run r02)
