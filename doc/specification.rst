@@ -32,9 +32,8 @@ crossbar. The number of point engines is the parameter ENGINES, planned as 4.
 Trial synthesis may accept 2 or 3, at the cost in throughput given in
 section 3.3.
 
-The figures in this document are planned budgets or data from the PDK.
-Nothing has been synthesized, placed or simulated yet, and measured figures
-will be added from the recorded runs. Figures that rest on the typical-only
+The figures in this document are planned budgets or data from the PDK,
+except where a recorded run is named. Figures that rest on the typical-only
 power data of the SRAM datasheets are estimates and are marked so.
 
 2 Units
@@ -125,6 +124,12 @@ unit has one clock gate beside the root (section 6.3).
 
 The flop and cell counts of a replicated unit are totals for all its copies.
 The cell total is before repair, close to the 31,000 of the size estimate.
+The first synthesis of the full RTL measured 33,098 cells, and the current
+RTL 34,796 cells (32,938 without buffers) and 6,624 flops (run r01). The
+bank crossbar, the job generator and sequencer, and the result stream are
+each about twice their estimate. The planned size is therefore corrected to
+about 35,000 cells, and ENGINES stays at 4, because the throughput target
+needs four engines (section 3.3).
 SRAMs, clock gates and synchronizers are instantiated only through the
 wrappers ``sram_512x64``, ``sram_1024x64``, ``sram_256x48``, ``clock_gate``,
 ``sync_2ff`` and ``reset_sync``.
@@ -545,9 +550,12 @@ Macro     Size um           Count  Area mm2
 Total                       14     2.398
 ========  ================  =====  ==========
 
-With about 0.65 mm2 of cells after repair (planned), the core area is
-(2.398 + 0.65) / 0.53 = 5.75 mm2, which at 1.4:1 is about 2,840 x 2,030 um.
-The outline is fixed at RTL freeze from the measured cell area.
+The plan's 0.65 mm2 of cells after repair gave a core of
+(2.398 + 0.65) / 0.53 = 5.75 mm2. The placed trial (run r03) measured
+0.753 mm2 of cells after scan insertion and placement repair, so the core is
+(2.398 + 0.753) / 0.53 = 5.946 mm2, which at 1.4:1 is 2,885.76 x 2,060.10 um.
+The die adds the supply bus margin, for 3,032.64 x 2,165.94 um. The outline
+is fixed at RTL freeze from the measured cell area after repair.
 
 8.2 Macro Placement
 -------------------
@@ -577,11 +585,12 @@ A span reads the even and odd word of one row class, so both banks that it
 reads face one channel.
 
 The stack is 4 x 191.34 + 2 x 336.46 = 1,438 um high. The core height of
-about 2,030 um leaves about 590 um for the three channels, or about 195 um
-each, less the small gaps kept between macros that stand back to back. The
-Metal5 supply buses run in the margin between core and die, outside the
-channels. The spine is 2,840 - 2 x 784.48 = 1,270 um wide between the
-columns, or about 1,250 um inside the macro halos.
+2,060.10 um leaves 622 um for the three channels, which the placed trial
+divides as 201.8, 200.3 and 200.3 um, less the small gaps kept between
+macros that stand back to back. The Metal5 supply buses run in the margin
+between core and die, outside the channels. The spine is
+2,885.76 - 2 x 784.48 = 1,316.8 um wide between the columns, or about
+1,297 um inside the 10 um macro halos.
 
 The candidate stores stand at the north and south edges of the spine, east
 of the centre line, facing inward. Candidate bank 0 is at the north in R0
@@ -710,8 +719,8 @@ result stream with it beat by beat.
 10.2 Testbench Runs
 -------------------
 
-The testbench runs below are planned. Every run checks the result stream
-against the reference model and the ports' handshakes.
+Every run below checks the result stream against the reference model and
+the ports' handshakes, and all of them pass (run r02).
 
 ============  ===================================================================
 Run           Stimulus and checks
