@@ -74,7 +74,9 @@
       "+test=reset_core",
       "+test=reset_tap",
       "+test=bist",
-      "+test=errors"
+      "+test=errors",
+      "+test=bist_faults +sram_fault=u_pyramid_store.g_bank[0]:0:1,u_pyramid_store.g_bank[2]:21:0,u_pyramid_store.g_bank[4]:42:1,u_pyramid_store.g_bank[6]:63:0,u_model_store.g_bank[1]:17:1,u_model_store.g_bank[2]:50:0",
+      "+test=bist_faults +sram_fault=u_pyramid_store.g_bank[1]:7:0,u_pyramid_store.g_bank[3]:30:1,u_pyramid_store.g_bank[5]:45:0,u_pyramid_store.g_bank[7]:56:1,u_model_store.g_bank[0]:3:0,u_model_store.g_bank[3]:62:1,u_candidate_tracker.g_store[0]:11:1,u_candidate_tracker.g_store[1]:47:0"
     ],
     "timescale": "1ns/1ps"
   },

@@ -35,13 +35,16 @@ sdc  = ["constraints/shift.sdc"]
 # --------------------------------------------------------------------------
 
 [[macro]]
-name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+name  = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+model = ["tb/sram_macro_model.sv", "tb/RM_IHPSG13_1P_512x64_c2_bm_bist.sv"]
 
 [[macro]]
-name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+name  = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+model = ["tb/sram_macro_model.sv", "tb/RM_IHPSG13_1P_1024x64_c2_bm_bist.sv"]
 
 [[macro]]
-name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+name  = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+model = ["tb/sram_macro_model.sv", "tb/RM_IHPSG13_1P_256x48_c2_bm_bist.sv"]
 
 # --------------------------------------------------------------------------
 #  Power workload

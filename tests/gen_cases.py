@@ -813,6 +813,163 @@ def case_after_reset():
     return stream, check
 
 
+def case_cosine_table():
+    rng = random.Random(113)
+    scene = Scene(4, 4)
+    scene.fill(rng, 1.0)
+
+    # Entry e puts difference order[slot][e] on every pixel under each slot,
+    # so one job adds all 128 table entries in each engine. The sum over a
+    # full period is 0, so every inside position scores exactly 0.
+    base = [rng.randrange(128) for slot in range(4)]
+    order = [rng.sample(range(128), 128) for slot in range(4)]
+    pose = []
+    for entry in range(128):
+        pose.append([model.encode_point(0, slot, (base[slot] + order[slot][entry]) % 128)
+                     for slot in range(4)])
+    table = {index: entry for index, entry in enumerate(pose)}
+
+    stream = Stream()
+    stream.roi_size(4, 4)
+    stream.load_scene(scene)
+    stream.load_model(table)
+    stream.configure(1, 1, [(128, 0)] * 3, [0] * 3, bound=False)
+    stream.command(model.START)
+
+    def check(engine):
+        record, = searches(engine)
+        require(sum(model.COS) == 0, "cosine table sums to 0")
+        results = result_keys(record)
+        require(len(results) == 1 and results[0][1] == 0 and results[0][4] == 0,
+                "one result on row 0 with score 0, got %s" % results)
+        return "result %s" % (results[0],)
+
+    return stream, check
+
+
+PAIRS = [(first, second) for first in range(4) for second in range(first + 1, 4)]
+
+
+def case_entry_rows():
+    rng = random.Random(114)
+
+    # Entry i leaves slot v invalid, in the row class of slot w
+    pose = []
+    cells = {slot: rng.sample(range(16), 9) for slot in range(4)}
+    points = []
+    for index, (invalid, shared) in enumerate(
+            [(v, w) for v in range(4) for w in range(4) if v != w]):
+        entry = []
+        for slot in range(4):
+            if slot == invalid:
+                dy = shared - 4 * rng.randrange(2)
+                entry.append(model.encode_point(rng.randrange(16), dy, rng.randrange(128),
+                                                valid=False))
+            else:
+                point = (cells[slot].pop(), slot, rng.randrange(128))
+                points.append(point)
+                entry.append(model.encode_point(*point))
+        pose.append(entry)
+    table = {index: entry for index, entry in enumerate(pose)}
+    exact = 64 * len(points)
+
+    scene = Scene(12, 16)
+    part = (16, 0)
+    for level in range(model.LEVELS):
+        scene.plant(level, points, part[0] >> level, part[1] >> level)
+    scene.fill(rng, 0.7)
+
+    def good_entry():
+        return [model.encode_point(rng.randrange(-8, 8), slot - 4 * rng.randrange(2),
+                                   rng.randrange(128)) for slot in range(4)]
+
+    def clash_entry(first, second):
+        entry = good_entry()
+        dy = first - 4 * rng.randrange(2)
+        entry[second] = model.encode_point(rng.randrange(-8, 8), dy, rng.randrange(128))
+        return entry
+
+    stream = Stream()
+    stream.roi_size(12, 16)
+    stream.load_scene(scene)
+    stream.load_model(table)
+    stream.configure(1, 1, [(len(pose), 0)] * 3, [exact] * 3, bound=False)
+    stream.command(model.START)
+
+    # One clash per pair, in a packet of its own, each followed by a refused START
+    for first, second in PAIRS:
+        stream.command(model.MODEL_BEGIN)
+        stream.model_packet(40, [good_entry(), clash_entry(first, second), good_entry()])
+        stream.command(model.MODEL_COMMIT)
+        stream.command(model.START)
+
+    stream.load_model(table)
+    stream.command(model.START)
+
+    def check(engine):
+        records = engine.records
+        require(len(records) == 8, "%d trailers" % len(records))
+        wanted = [(part[0], part[1], 0, 0, exact)]
+        for record in (records[0], records[-1]):
+            require(record.status == model.DONE, "search runs")
+            require(result_keys(record) == wanted, "results %s" % result_keys(record))
+        for record in records[1:-1]:
+            require(record.status == model.REFUSED_MODEL, "clash refused")
+            require((record.trailer >> 8) & 0xFF == 1, "one malformed packet")
+        return "6 clashes refused, %d points match" % len(points)
+
+    return stream, check
+
+
+def case_register_writes():
+    rng = random.Random(115)
+    scene = Scene(8, 32)
+    poses = [[box_pose(rng, 8, 8, 64) for rotation in range(8)] for level in range(3)]
+    part = (34, 1)
+    for level in range(model.LEVELS):
+        scene.plant(level, poses[level][3], part[0] >> level, part[1] >> level)
+    scene.fill(rng, 0.7)
+    packed = [[pack_pose(points) for points in level_poses] for level_poses in poses]
+    table = pose_table(packed, [0, 128, 256])
+    levels = [(16, 0), (16, 128), (16, 256)]
+
+    stream = Stream()
+    stream.roi_size(8, 32)
+    stream.load_scene(scene)
+    stream.load_model(table)
+    stream.configure(8, 1, levels, [3000] * 3, bound=False)
+    stream.command(model.START)
+
+    # Bit 1 set in every value, written while the first search runs
+    stream.write(model.SEARCH_CONTROL, 0x2)
+    stream.write(model.ROI_SIZE, 0x2012)
+    stream.write(model.POSE_SHAPE, 0x106)
+    stream.write(model.THRESHOLD[0], 0xBBA)
+    stream.write(model.THRESHOLD[1], 0xBBA)
+    stream.write(model.THRESHOLD[2], 0x1002)
+    stream.write(0x07, 0x2)
+    stream.write(0x0B, 0xFFFFFFFF)
+    stream.barrier()
+    stream.command(model.START)
+    stream.barrier()
+    stream.write(model.THRESHOLD[2], 0xBBA)
+    stream.command(model.START)
+
+    def check(engine):
+        first, second, third = engine.records
+        wanted = [(part[0], part[1], 3, 0, 4096)]
+        require(first.status == model.DONE, "first search runs to its end")
+        require(result_keys(first) == wanted, "first results %s" % result_keys(first))
+        require((first.trailer >> 8) & 0xFF == 3, "three malformed writes")
+        require(second.status == model.DONE and not second.outcome.candidates[2],
+                "new level-2 threshold taken")
+        require(second.config.rotations == 6, "new rotations taken")
+        require(result_keys(third) == wanted, "third results %s" % result_keys(third))
+        return "no abort, registers taken by the next search"
+
+    return stream, check
+
+
 CASES = [
     ("workload", case_workload),
     ("roi_load", case_roi_load),
@@ -827,6 +984,9 @@ CASES = [
     ("start_drop", case_start_drop),
     ("abort", case_abort),
     ("after_reset", case_after_reset),
+    ("cosine_table", case_cosine_table),
+    ("entry_rows", case_entry_rows),
+    ("register_writes", case_register_writes),
 ]
 
 

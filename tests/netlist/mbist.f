@@ -1,0 +1,6 @@
+// ============================================================================
+//  mbist.f   netlist memory BIST bench
+// ============================================================================
+
++incdir+.
+mbist_tb.sv

@@ -1,0 +1,6 @@
+// ============================================================================
+//  scan.f   netlist scan shift bench
+// ============================================================================
+
++incdir+.
+scan_tb.sv

@@ -1,0 +1,6 @@
+// ============================================================================
+//  xprop.f   netlist four-state reset bench
+// ============================================================================
+
++incdir+.
+xprop_tb.sv
