@@ -45,7 +45,8 @@ module scan_tb;
   initial begin
     for (int chain = 0; chain < CHAINS; chain++) begin
       if (!$value$plusargs($sformatf("chain_length_%0d=%%d", chain), length[chain]) || length[chain] <= 0) begin
-        $display("SCAN FAIL: no length for chain %0d", chain);
+        $display("FAIL chain %0d: no length given", chain);
+        $display("scan: 0 passed, 1 failed");
         $fatal(1);
       end
       if (!$value$plusargs($sformatf("chain_inverted_%0d=%%d", chain), inverted[chain]))
