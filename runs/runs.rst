@@ -17,7 +17,7 @@ Run    Commit      Stage reached        WNS (ns)  TNS (ns)  Hold    Overflow  DR
 r01    6e0e5a1     synthesis            --        --        --      --        --     576,516 um2
 r02    f930f0a     testbench on RTL     --        --        --      --        --     --
 r03    2890d42     global placement     +0.154    0.000     --      --        --     753,433 um2
-r04    f930f0a     mutants, coverage    --        --        --      --        --     --
+r04    d13b41c     mutants, coverage    --        --        --      --        --     --
 =====  ==========  ===================  ========  ========  ======  ========  =====  ===========
 
 The records are r01_first_synthesis.rst, r02_bench_integration.rst,
