@@ -12,6 +12,7 @@ include flow/config.mk
 include tools/tools.mk
 
 .PHONY: all synth floorplan place equivalence check-floorplan picture clean
+.PHONY: cts route eco finish gds final latency-cts latency
 all: place check-floorplan picture
 
 # ----------------------------------------------------------------------------
@@ -146,6 +147,129 @@ $(FLOW_DIR)/equivalence.pass: $(PLACED_DEF) $(STAMPS)/equivalence.sum
 equivalence: $(FLOW_DIR)/equivalence.pass
 
 # ----------------------------------------------------------------------------
+#  Clock tree
+# ----------------------------------------------------------------------------
+
+CTS_SCRIPTS := flow/stack.tcl flow/clock_gates.tcl flow/post_cts.tcl flow/sram_advance.tcl
+
+$(eval $(call content_stamp,cts,$(CTS_SCRIPTS) $(SDC_FILES),ORFS))
+
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(STAMPS)/cts.sum
+	$(ORFS) do-4_1_cts do-4_cts
+
+cts: $(RESULTS)/4_cts.odb
+
+# ----------------------------------------------------------------------------
+#  Routing
+# ----------------------------------------------------------------------------
+
+ROUTE_SCRIPTS := flow/route_layers.tcl
+
+$(eval $(call content_stamp,route,$(ROUTE_SCRIPTS),ORFS))
+
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(STAMPS)/route.sum
+	$(ORFS) do-5_1_grt
+
+$(RESULTS)/5_3_fillcell.odb: $(RESULTS)/5_1_grt.odb
+	$(ORFS) do-5_2_route do-5_3_fillcell
+
+route: $(RESULTS)/5_3_fillcell.odb
+
+# ----------------------------------------------------------------------------
+#  ECO on the routed database
+# ----------------------------------------------------------------------------
+
+ECO_DIR := $(FLOW_DIR)/eco
+
+ECO_SETTINGS = $(SLOW_LIBS) $(LIBS_fast) $(value layout_script)
+$(eval $(call content_stamp,eco,flow/eco.tcl $(SDC_FILES),ECO_SETTINGS))
+
+$(RESULTS)/5_4_eco.odb: $(RESULTS)/5_3_fillcell.odb $(STAMPS)/eco.sum
+	mkdir -p $(ECO_DIR)
+	ECO_INPUT=$< ECO_OUTPUT=$@ ECO_REPORTS=$(ECO_DIR) \
+	ECO_SLOW_LIBS="$(SLOW_LIBS)" ECO_FAST_LIBS="$(LIBS_fast)" \
+	CONSTRAINTS_SDC=$(abspath $(FLOW_SDC)) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(call layout_script,flow/eco.tcl,$(ECO_DIR)/eco.log)
+	grep -E '^(before|after|ECO:)' $(ECO_DIR)/eco.log
+
+$(RESULTS)/5_route.odb: $(RESULTS)/5_4_eco.odb
+	cp $< $@
+	cp $(RESULTS)/5_1_grt.sdc $(RESULTS)/5_route.sdc
+
+eco: $(RESULTS)/5_route.odb
+
+# ----------------------------------------------------------------------------
+#  Finish and GDS
+# ----------------------------------------------------------------------------
+
+# The final report writes the database, DEF and netlist before it extracts
+# parasitics, so the DEF keeps the router's patches.
+$(RESULTS)/6_final.def: $(RESULTS)/5_route.odb
+	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+
+$(RESULTS)/6_final.gds: $(RESULTS)/6_final.def
+	$(ORFS) do-gds
+
+$(RESULTS)/6_final.odb: $(RESULTS)/6_final.def ;
+
+finish: $(RESULTS)/6_final.def
+gds: $(RESULTS)/6_final.gds
+
+# ----------------------------------------------------------------------------
+#  Final views
+# ----------------------------------------------------------------------------
+
+FINAL     := $(FLOW_DIR)/final
+FINAL_DEF := $(FINAL)/$(TOP).def
+
+$(FINAL_DEF): $(RESULTS)/6_final.gds
+	mkdir -p $(FINAL)
+	cp $(RESULTS)/6_final.v    $(FINAL)/$(TOP).v
+	cp $(RESULTS)/6_final.sdc  $(FINAL)/$(TOP).sdc
+	cp $(RESULTS)/6_final.spef $(FINAL)/$(TOP).spef
+	cp $(RESULTS)/6_final.gds  $(FINAL)/$(TOP).gds
+	cp $(RESULTS)/6_final.def  $@
+
+$(FINAL)/$(TOP).png: $(FINAL_DEF) $(STAMPS)/picture.sum
+	PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$@ TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" \
+	QT_QPA_PLATFORM=offscreen openroad -no_init -threads $(TOOL_THREADS) -exit flow/picture.tcl \
+	  > $(FINAL)/picture.log 2>&1 || { tail -20 $(FINAL)/picture.log; exit 1; }
+
+final: $(FINAL_DEF) $(FINAL)/$(TOP).png
+
+# ----------------------------------------------------------------------------
+#  Clock insertion delay
+# ----------------------------------------------------------------------------
+
+LATENCY := $(FLOW_DIR)/latency
+
+LIBS_slow := $(SLOW_LIBS)
+LIBS_typ  := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(ADDITIONAL_TYP_LIBS)
+LIBS_fast := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(ADDITIONAL_FAST_LIBS)
+
+LATENCY_SETTINGS = $(LIBS_slow) $(LIBS_typ) $(LIBS_fast) $(value layout_script)
+$(eval $(call content_stamp,latency,flow/clock_latency.tcl $(SDC_FILES),LATENCY_SETTINGS))
+
+# $(1) stage, $(2) corner
+define measure_latency
+	LATENCY_CORNER=$(2) LATENCY_LIBS="$(LIBS_$(2))" LATENCY_DB=$(RESULTS)/$(1).odb \
+	LATENCY_SDC=$(FLOW_SDC) LATENCY_REPORT=$(LATENCY)/$(1)_$(2).rpt \
+	PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(call layout_script,flow/clock_latency.tcl,$(LATENCY)/$(1)_$(2).log)
+endef
+
+$(LATENCY)/%.rpt: $(RESULTS)/%.odb $(STAMPS)/latency.sum
+	mkdir -p $(LATENCY)
+	$(call measure_latency,$*,slow)
+	$(call measure_latency,$*,typ)
+	$(call measure_latency,$*,fast)
+	cat $(LATENCY)/$*_slow.rpt $(LATENCY)/$*_typ.rpt $(LATENCY)/$*_fast.rpt > $@
+	cat $@
+
+latency-cts: $(LATENCY)/4_cts.rpt
+latency: $(LATENCY)/6_final.rpt
+
+# ----------------------------------------------------------------------------
 #  Clean
 # ----------------------------------------------------------------------------
 
@@ -181,5 +305,18 @@ early: $(PLACED_DEF)
 # Checks of every landing
 ci: cases-check bench place check-floorplan equivalence early
 
+# Every check on the routed design, one run at a time, then the project's
+# own checks, which run even when sign-off fails
+signoff: $(FINAL_DEF) $(FINAL)/$(TOP).png
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/full; status=$$?; \
+	  $(MAKE) --no-print-directory check-own || status=1; exit $$status
+
 clean::
 	rm -rf $(SIGNOFF_OUT)
+
+# ----------------------------------------------------------------------------
+#  Own checks and hand-off views
+# ----------------------------------------------------------------------------
+
+include checks.mk
+include handoff.mk

@@ -61,3 +61,42 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)scan_stitch.tcl
 
 export SCAN_CHAINS = 8
+
+# ----------------------------------------------------------------------------
+#  Clock tree
+# ----------------------------------------------------------------------------
+
+# The kit's fanout limit of 8 holds on clock nets too, so leaf clusters are
+# eight sinks at most and the root's long wire is buffered. The distance
+# cannot be set below 40 rows (151 um).
+export PRE_CTS_TCL          = $(FLOW_SCRIPTS)clock_gates.tcl
+export CTS_CLUSTER_SIZE     = 8
+export CTS_CLUSTER_DIAMETER = 60
+export CTS_BUF_DISTANCE     = 160
+
+# Timing is repaired in the hook, after the constraints are read again
+# with the tree built, so that the port budgets follow the tree.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(FLOW_SCRIPTS)post_cts.tcl
+export CONSTRAINTS_SDC        = $(FLOW_SDC)
+
+# Hold into the SRAMs at the fast corner needs its own margin
+export HOLD_SLACK_MARGIN  = 0.1
+export SETUP_SLACK_MARGIN = 0.0
+
+# ----------------------------------------------------------------------------
+#  Routing
+# ----------------------------------------------------------------------------
+
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)route_layers.tcl
+
+# Signals stay on Metal1 to Metal5. The grid owns TopMetal1 and the taps
+# TopMetal2.
+export DETAILED_ROUTE_ARGS = -bottom_routing_layer Metal2 -top_routing_layer Metal5 \
+                             -drc_report_iter_step 5 -verbose 1
+
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# Fill cells only, because the decap cells break rule M1.b
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -90,7 +90,23 @@ proc output_net { inst } {
   return $net
 }
 
-# The net that a port reaches, past the buffer that the flow put on it
+# A scan port that the flow left without a buffer gets one of its own next
+# to the pin, because the RTL leaves scan_in unread and scan_out tied.
+proc port_buffer { bterm } {
+  set block [ord::get_db_block]
+  set core  [$block getCoreArea]
+  set master [[ord::get_db] findMaster sg13g2_buf_2]
+  set name [regsub -all {[^A-Za-z0-9]+} [$bterm getName] _]
+  set inst [odb::dbInst_create $block $master "${name}_buffer"]
+  set box [$bterm getBBox]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+# The net that a port reaches, past its buffer
 proc port_side_input { port } {
   set bterm [[ord::get_db_block] findBTerm $port]
   if { $bterm eq "NULL" } { error "no port $port" }
@@ -101,7 +117,11 @@ proc port_side_input { port } {
       return [[$inst findITerm X] getNet]
     }
   }
-  return $net
+  set buffer [port_buffer $bterm]
+  [$buffer findITerm A] connect $net
+  set inner [odb::dbNet_create [ord::get_db_block] "[$buffer getName]_out"]
+  [$buffer findITerm X] connect $inner
+  return $inner
 }
 proc port_side_output { port } {
   set bterm [[ord::get_db_block] findBTerm $port]
@@ -113,7 +133,15 @@ proc port_side_output { port } {
       return [$inst findITerm A]
     }
   }
-  return $bterm
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if { [$iterm isOutputSignal] && [string match sg13g2_tie* [[$inst getMaster] getName]] } {
+      odb::dbInst_destroy $inst
+    }
+  }
+  set buffer [port_buffer $bterm]
+  [$buffer findITerm X] connect $net
+  return [$buffer findITerm A]
 }
 
 set report {}
@@ -152,3 +180,23 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 }
 puts "Scan stitch: $count flops on $chains chains"
 puts [join $report \n]
+
+# ----------------------------------------------------------------------------
+#  Port buffers
+# ----------------------------------------------------------------------------
+
+# Timing repair takes out buffers that it finds useless, port buffers too,
+# which would leave a port on bare logic. Each port keeps its own.
+set kept 0
+foreach bterm [$block getBTerms] {
+  if { [$bterm getSigType] in {POWER GROUND} || [$bterm getNet] eq "NULL" } { continue }
+  foreach iterm [[$bterm getNet] getITerms] {
+    set inst [$iterm getInst]
+    if { [string match sg13g2_buf_* [[$inst getMaster] getName]] } {
+      $inst setDoNotTouch 1
+      incr kept
+    }
+  }
+}
+global_connect
+puts "Port buffers: $kept kept through repair"
