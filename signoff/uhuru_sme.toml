@@ -15,6 +15,15 @@ def   = "build/flow/final/uhuru_sme.def"
 gds   = "build/flow/final/uhuru_sme.gds"
 
 # --------------------------------------------------------------------------
+#  Decks
+# --------------------------------------------------------------------------
+
+# The block has over 10,000 cells, so DRC runs the main deck alone, as a
+# release run does; the extra rules took over 85 minutes in run r05.
+[decks]
+extra_rules = false
+
+# --------------------------------------------------------------------------
 #  Modes
 # --------------------------------------------------------------------------
 
