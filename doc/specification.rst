@@ -720,7 +720,9 @@ result stream with it beat by beat.
 -------------------
 
 Every run below checks the result stream against the reference model and
-the ports' handshakes, and all of them pass (run r02).
+the ports' handshakes, and all of them pass (runs r02 and r04). The refine
+run also plays the directed case ``cosine_table``, whose reported score holds
+every entry of the cosine table once in every engine.
 
 ============  ===================================================================
 Run           Stimulus and checks
@@ -748,7 +750,10 @@ bist          all groups and group masks, a start during BIST, BIST during a
               finished BIST, and an assertion on the guard cycles
 errors        long, short and unknown packets, illegal register values, a
               rejected model entry, refused starts, a start after BIST,
-              directed cases ``load_interrupt`` and ``abort``
+              directed cases ``load_interrupt``, ``abort``, ``entry_rows``
+              (a clash for each pair of points) and ``register_writes``
+bist_faults   two runs with a stuck data bit in SRAM models of chosen banks,
+              each group's BIST setting exactly the expected FAIL bits
 ============  ===================================================================
 
 The directed case ``load_interrupt`` breaks a load with a BIST start, with
@@ -769,23 +774,36 @@ specification and are kept in the sign-off configuration.
 10.4 Project Scripts
 --------------------
 
-The checks below are not made by the sign-off command and will be written
-as the project's own scripts. None exists yet.
+The checks below are not made by the sign-off command and are the project's
+own scripts, each a make target. Each was seen to fail on a broken input.
 
-===========================  =================================================
-Script                       Check
-===========================  =================================================
-scan shift                   simulation of a shift through every chain
-four-state                   short four-state simulation of the final
-                             netlist, no control output unknown after reset
-final-netlist BIST           BIST of all 14 macros on the final netlist
-power                        idle, ROI load and full load from testbench
-                             activity, against section 9.2
-clock tree                   insertion delay at every corner and the share of
-                             gated flops, against section 6
-IR and taps                  static drop on the full-load activity and the
-                             current through each tap
-floorplan                    utilization, keep-outs, pin sides and heights,
-                             macro orientation, chains and routing layers,
-                             run in CI
-===========================  =================================================
+=============  =====================  ==========================================
+Target         Script                 Check
+=============  =====================  ==========================================
+check-scan     scan shift             a shift through every chain of the final
+                                      netlist
+check-xprop    four-state             no control output unknown after reset,
+                                      from X, on the final netlist
+check-mbist    final-netlist BIST     BIST of all 14 macros from the TAP, fault
+                                      free and with one stuck bit a group
+check-power    power                  idle, ROI load and full load from
+                                      testbench activity against section 9.2,
+                                      and no SRAM access that goes unused
+check-clock    clock tree             insertion delay at every corner and the
+                                      share of gated flops, against section 6
+check-ir       IR and taps            drop at 1.25 times full load and the
+                                      current through each tap
+check-outline  outline                outline ratio and utilization
+check-         floorplan              keep-outs, pin sides and heights, macro
+floorplan                             orientation, chains and routing layers,
+                                      run in CI
+=============  =====================  ==========================================
+
+11 RTL Freeze
+=============
+
+The RTL is frozen at commit f930f0a. The first full pass to GDS (run r05)
+called for no RTL change, because timing closed at every corner and the
+remaining work is in the layout. The outline is fixed with it at a core of
+2,885.76 x 2,060.10 um (section 8.1). A later RTL change needs a reason from
+a report, a review or a failing test, written in its commit.
