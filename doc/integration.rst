@@ -18,17 +18,16 @@ results and a status trailer on a 64-bit AXI4-Stream output. The ports,
 packets, registers and results are specified in Uhuru-SME Interface, and the
 architecture, floorplan and clocking in Uhuru-SME Specification.
 
-The planned core outline is about 2,840 x 2,030 um (1.4:1, long from west to
-east). It is fixed at RTL freeze from the measured cell area, and the LEF
-abstract gives the final size. The block runs from one 1.2 V supply (VDD,
+The die is 3,032.64 x 2,165.94 um, around a core of 2,885.76 x 2,060.10 um
+(1.4:1, long from west to east), fixed at RTL freeze from the measured cell
+area. The block runs from one 1.2 V supply (VDD,
 VSS). Inside, it uses Metal1 to Metal5 for signals and Metal5 and TopMetal1
 for its grid, and these layers are blocked to the chip over the whole
 outline. TopMetal2 is drawn only at the supply taps, and the rest of
 TopMetal2 over the block belongs to the chip.
 
-All figures in these notes are planned budgets. Nothing has been
-synthesized, placed or simulated yet, and the hand-off views (section 6)
-will carry the measured values.
+Measured figures name the run that made them (run records of the
+repository). The rest are planned budgets.
 
 2 Ports and Budgets
 ===================
@@ -47,13 +46,13 @@ clk                 south  1     clock, centre of edge   sg13g2_buf_8, 10 fF
 rst_n, TAP, test    south  24    40% of their period     sg13g2_buf_1, 20 fF
 ==================  =====  ====  ======================  =====================
 
-The stream pins lie at the height of the middle channel between the macros,
-about 1,150 um above the south edge of the core in the planned outline. The
+The stream pins lie at the height of the middle channel between the macros
+(channel 2), which the LEF abstract gives exactly. The
 bridge must route its 67 wires to the east pins across the channel within
 its 4.9 ns. Inside the block this
 leaves 9.708 - 3.9 = 5.8 ns on the west ports and 4.8 ns on the east ports,
 less the clock uncertainty. The south pins lie within the span of the logic
-between the macro columns, about 1,250 um wide around the centre of the
+between the macro columns, about 1,300 um wide around the centre of the
 edge.
 
 In functional use ``test_mode`` and ``scan_en`` must be held at 0.
@@ -67,7 +66,8 @@ at 10 MHz and is asynchronous to ``clk``. No clock is divided or generated
 inside the block, and no clock leaves it.
 
 Insertion delay from the ``clk`` pin to every sink is at most 3.0 ns at the
-slow corner, with about 2.7 ns planned. The chip must balance the clock at
+slow corner. The routed block measured 2.645 ns at the slow corner, 1.665 ns
+at typical and 1.106 ns at fast at its worst sink (run r06). The chip must balance the clock at
 the front end's and the bridge's port registers to the block's insertion
 delay, because the port budgets of section 2 count from the mean arrival on
 both sides. The Liberty timing model of each corner gives the measured
@@ -147,39 +147,57 @@ within what remains of its total limit after the block's 2%.
 5.3 Power Figures
 -----------------
 
-The planned power budgets are given below. Full load is a top-level search
-with the bound off and every engine busy. The full-load figure rests on the
-SRAM datasheets' typical power and is an estimate.
+The power budgets and the figures measured on the routed block (run r06,
+typical corner, extracted parasitics, testbench activity) are given below.
+Full load is a top-level search with the bound off and every engine busy.
+The SRAM figures rest on typical power data alone and are estimates.
 
-=============  =================================================  ============
-Condition      Budget                                             Current
-=============  =================================================  ============
-full load      about 146 mW, of which about 100 mW in the SRAMs   122 mA a rail
-ROI load       standard cells at most 35% of their full-load
-               power
-idle           standard cells at most 15% of their full-load
-               power
-=============  =================================================  ============
+=============  ==========================================  ==========================
+Condition      Budget                                      Measured
+=============  ==========================================  ==========================
+full load      about 146 mW, about 100 mW in the SRAMs     75.2 mW, 45.8 mW in SRAMs
+ROI load       standard cells at most 35% of full load     2.31 mW, cells 5.1%
+idle           standard cells at most 15% of full load     0.34 mW, cells 1.1%
+=============  ==========================================  ==========================
 
-Shared evenly, full load puts about 24 mA through each tap. The hand-off
-gives the measured power at idle, ROI load and full load, and the current
-through each tap.
+At the measured full load each rail carries 62.7 mA, and each tap between
+10.6 and 14.8 mA. The file taps.csv of the hand-off gives every tap's
+current at full load and at 1.25 times full load.
 
 6 Hand-off Views
 ================
 
-The views below will be built by the make targets shown. None of the
-targets exists yet, so all are planned.
+The views of the routed block are built by ``make handoff`` in
+build/handoff/ and checked before a manifest is written. They are taken
+from the final layout, netlist and parasitics of the flow and from the power
+and tap figures of the project's own checks. The files are listed below.
 
-===========  ==================================================  ==========================
-View         Content                                             Target
-===========  ==================================================  ==========================
-GDS          merged layout of the block                          ``make gds`` (planned)
-LEF          abstract with outline, pins, blockages and taps     ``make lef`` (planned)
-Liberty      timing model at the slow and fast corners           ``make lib`` (planned)
-netlist      final Verilog netlist                               ``make netlist`` (planned)
-SPEF         extracted parasitics at each corner                 ``make spef`` (planned)
-SDC          constraints for func, mbist and shift               ``make sdc`` (planned)
-power        idle, ROI load and full load, current at each tap   ``make power`` (planned)
-all views    every view above                                    ``make handoff`` (planned)
-===========  ==================================================  ==========================
+=====================  =====================================================
+File                   Content
+=====================  =====================================================
+uhuru_sme.gds          final layout
+uhuru_sme.lef          abstract, 3,032.64 x 2,165.94 um, signal pins on
+                       Metal2 and Metal3 with antenna data, VDD and VSS as
+                       five 24 x 40 um pins each on TopMetal2, Metal1 to
+                       TopMetal1 blocked over the block
+uhuru_sme_slow.lib,    timing model of the block as one cell at 1.08 V
+_typ.lib, _fast.lib    125 C, 1.20 V 25 C and 1.32 V -40 C
+uhuru_sme_slow.spef,   parasitics of each corner
+_typ.spef, _fast.spef
+uhuru_sme.v            netlist
+sdc/                   constraints of the func, mbist and shift modes
+power.csv              power at idle, ROI load and full load
+taps.csv               current at each supply tap
+MANIFEST               SHA-256 of every file and the commit
+=====================  =====================================================
+
+Each timing model is written in a session with only its own corner's
+libraries loaded, from that corner's parasitics with propagated clocks. The
+constraints are a copy of the functional constraints without driving cells,
+because a driving cell on ``clk`` would be counted into every arc. No case
+analysis is applied, so the models also cover scan and BIST paths. The
+models include the block's 5% on-chip-variation derate and must not be
+derated again at the top. Exceptions with -through or -to are left out,
+which can only make the models tighter. Their input hold times count from
+the ``clk`` port and include the block's clock insertion delay. The slow and
+fast parasitics scale the nominal extraction's capacitance by 1.12 and 0.88.

@@ -18,7 +18,13 @@ r01    6e0e5a1     synthesis            --        --        --      --        --
 r02    f930f0a     testbench on RTL     --        --        --      --        --     --
 r03    2890d42     global placement     +0.154    0.000     --      --        --     753,433 um2
 r04    d13b41c     mutants, coverage    --        --        --      --        --     --
+r05    1f60b18     sign-off, no DRC     +0.350    0.000     +0.001  4 edges   0      784,193 um2
+r06    b7be37e     sign-off, whole      +0.350    0.000     +0.001  4 edges   0      784,193 um2
 =====  ==========  ===================  ========  ========  ======  ========  =====  ===========
 
 The records are r01_first_synthesis.rst, r02_bench_integration.rst,
-r03_placed_trial.rst and r04_mutants.rst.
+r03_placed_trial.rst, r04_mutants.rst, r05_first_full_pass.rst and
+r06_signoff.rst. From r05 on, slack is sign-off's, with extracted
+parasitics and propagated clocks; overflow is the global router's, and DRC
+is the router's count after detailed routing. The sign-off figures of r06
+are recorded in signoff.csv by the command's --record option.
