@@ -8,6 +8,12 @@ FLOW_DIR := $(BUILD)/flow
 STAMPS   := $(FLOW_DIR)/stamps
 
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+
+# Run-time copies of the SRAM views, by their real path, because the
+# equivalence checker refuses a path through the build folder's link
+$(shell mkdir -p $(FLOW_DIR)/lib)
+export SRAM_LIB_DIR := $(realpath $(FLOW_DIR)/lib)
+
 include flow/config.mk
 include tools/tools.mk
 
@@ -24,6 +30,10 @@ FLOW_SDC ?= constraints/func.sdc
 
 # The functional constraints source their neighbours
 SDC_FILES := $(sort $(wildcard $(dir $(FLOW_SDC))*.sdc))
+
+$(foreach view,$(SRAM_VIEWS),$(if $(shell python3 scripts/sram_liberty.py \
+  $(PLATFORM_DIR)/lib/$(view).lib $(SRAM_LIB_DIR)/$(view).lib || echo failed),\
+  $(error SRAM view $(view) could not be copied)))
 
 TECH_LEF  := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
 CELL_LEFS := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(ADDITIONAL_LEFS)
@@ -74,7 +84,7 @@ FLOORPLAN_SCRIPTS := flow/config.mk flow/stack.tcl flow/floorplan.tcl flow/track
                      flow/pins.tcl flow/scan_swap.tcl flow/macro_place.tcl \
                      flow/tapcell.tcl flow/pdn.tcl flow/supply_taps.tcl \
                      flow/check_grid.tcl flow/scan_domain.tcl
-PLACE_SCRIPTS     := flow/scan_stitch.tcl
+PLACE_SCRIPTS     := flow/scan_stitch.tcl flow/padding.tcl
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(FLOW_DIR)) \
@@ -150,7 +160,8 @@ equivalence: $(FLOW_DIR)/equivalence.pass
 #  Clock tree
 # ----------------------------------------------------------------------------
 
-CTS_SCRIPTS := flow/stack.tcl flow/clock_gates.tcl flow/post_cts.tcl flow/sram_advance.tcl
+CTS_SCRIPTS := flow/stack.tcl flow/clock_gates.tcl flow/post_cts.tcl flow/sram_advance.tcl \
+               flow/corner_rc.tcl flow/padding.tcl
 
 $(eval $(call content_stamp,cts,$(CTS_SCRIPTS) $(SDC_FILES),ORFS))
 
@@ -163,7 +174,7 @@ cts: $(RESULTS)/4_cts.odb
 #  Routing
 # ----------------------------------------------------------------------------
 
-ROUTE_SCRIPTS := flow/route_layers.tcl
+ROUTE_SCRIPTS := flow/route_layers.tcl flow/corner_rc.tcl flow/padding.tcl
 
 $(eval $(call content_stamp,route,$(ROUTE_SCRIPTS),ORFS))
 
@@ -182,13 +193,13 @@ route: $(RESULTS)/5_3_fillcell.odb
 ECO_DIR := $(FLOW_DIR)/eco
 
 ECO_SETTINGS = $(SLOW_LIBS) $(LIBS_fast) $(value layout_script)
-$(eval $(call content_stamp,eco,flow/eco.tcl $(SDC_FILES),ECO_SETTINGS))
+$(eval $(call content_stamp,eco,flow/eco.tcl flow/corner_rc.tcl flow/padding.tcl flow/config.mk $(SDC_FILES),ECO_SETTINGS))
 
 $(RESULTS)/5_4_eco.odb: $(RESULTS)/5_3_fillcell.odb $(STAMPS)/eco.sum
 	mkdir -p $(ECO_DIR)
 	ECO_INPUT=$< ECO_OUTPUT=$@ ECO_REPORTS=$(ECO_DIR) \
 	ECO_SLOW_LIBS="$(SLOW_LIBS)" ECO_FAST_LIBS="$(LIBS_fast)" \
-	CONSTRAINTS_SDC=$(abspath $(FLOW_SDC)) PLATFORM_DIR=$(PLATFORM_DIR) \
+	CONSTRAINTS_SDC=$(abspath $(FLOW_SDC)) PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF=$(TECH_LEF) \
 	  $(call layout_script,flow/eco.tcl,$(ECO_DIR)/eco.log)
 	grep -E '^(before|after|ECO:)' $(ECO_DIR)/eco.log
 
@@ -204,8 +215,11 @@ eco: $(RESULTS)/5_route.odb
 
 # The final report writes the database, DEF and netlist before it extracts
 # parasitics, so the DEF keeps the router's patches.
-$(RESULTS)/6_final.def: $(RESULTS)/5_route.odb
+$(eval $(call content_stamp,finish,flow/final_timing.tcl flow/corner_rc.tcl,ORFS))
+
+$(RESULTS)/6_final.def: $(RESULTS)/5_route.odb $(STAMPS)/finish.sum
 	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	head -4 $(FLOW_DIR)/reports/$(PLATFORM)/$(TOP)/base/6_corner_timing.rpt
 
 $(RESULTS)/6_final.gds: $(RESULTS)/6_final.def
 	$(ORFS) do-gds
@@ -228,6 +242,7 @@ $(FINAL_DEF): $(RESULTS)/6_final.gds
 	cp $(RESULTS)/6_final.sdc  $(FINAL)/$(TOP).sdc
 	cp $(RESULTS)/6_final.spef $(FINAL)/$(TOP).spef
 	cp $(RESULTS)/6_final.gds  $(FINAL)/$(TOP).gds
+	cp $(FLOW_DIR)/reports/$(PLATFORM)/$(TOP)/base/6_corner_timing.rpt $(FINAL)/timing.rpt
 	cp $(RESULTS)/6_final.def  $@
 
 $(FINAL)/$(TOP).png: $(FINAL_DEF) $(STAMPS)/picture.sum
@@ -268,6 +283,33 @@ $(LATENCY)/%.rpt: $(RESULTS)/%.odb $(STAMPS)/latency.sum
 
 latency-cts: $(LATENCY)/4_cts.rpt
 latency: $(LATENCY)/6_final.rpt
+
+# ----------------------------------------------------------------------------
+#  Correlation with sign-off
+# ----------------------------------------------------------------------------
+
+# The flow's slack at the endpoints of sign-off's reported paths, read as
+# the stock final report reads it and per corner. SIGNOFF_TIMING names a
+# sign-off run with timing on this same layout.
+CORRELATION    := $(FLOW_DIR)/correlation
+SIGNOFF_TIMING ?= $(BUILD)/signoff/full
+
+# $(1) method
+define endpoint_slack
+	SLACK_METHOD=$(1) SLACK_ENDPOINTS=$(CORRELATION)/endpoints.tsv SLACK_OUT=$(CORRELATION)/$(1).tsv \
+	SLACK_SLOW_LIBS="$(LIBS_slow)" SLACK_FAST_LIBS="$(LIBS_fast)" SLACK_DB=$(RESULTS)/6_final.odb \
+	SLACK_SDC=$(abspath $(FLOW_SDC)) PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF=$(TECH_LEF) \
+	  $(call layout_script,flow/endpoint_slack.tcl,$(CORRELATION)/$(1).log)
+endef
+
+.PHONY: correlation
+correlation: $(FINAL_DEF)
+	mkdir -p $(CORRELATION)
+	python3 scripts/correlation.py endpoints $(SIGNOFF_TIMING) $(CORRELATION)/endpoints.tsv
+	$(call endpoint_slack,stock)
+	$(call endpoint_slack,corners)
+	python3 scripts/correlation.py table $(CORRELATION)/endpoints.tsv \
+	  stock=$(CORRELATION)/stock.tsv corners=$(CORRELATION)/corners.tsv | tee $(CORRELATION)/table.txt
 
 # ----------------------------------------------------------------------------
 #  Clean

@@ -100,3 +100,6 @@ foreach inst [concat $unit_gates $group_gates] {
 }
 puts "Clock gates: [llength $unit_gates] unit gates at the spine centre,\
   [llength $group_gates] group gates among their sinks ($macro_gates at macros)"
+
+# Crossbar cells keep their free sites
+source [file join [file dirname [info script]] padding.tcl]

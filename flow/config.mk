@@ -22,9 +22,14 @@ SRAMS = RM_IHPSG13_1P_512x64_c2_bm_bist \
 
 export ADDITIONAL_LEFS      = $(foreach m,$(SRAMS),$(PLATFORM_DIR)/lef/$(m).lef)
 export ADDITIONAL_GDS       = $(foreach m,$(SRAMS),$(PLATFORM_DIR)/gds/$(m).gds)
-export ADDITIONAL_SLOW_LIBS = $(foreach m,$(SRAMS),$(PLATFORM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
-export ADDITIONAL_FAST_LIBS = $(foreach m,$(SRAMS),$(PLATFORM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
-export ADDITIONAL_TYP_LIBS  = $(foreach m,$(SRAMS),$(PLATFORM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
+# The SRAM timing views are run-time copies with the output capacitance
+# limit in the library's unit (scripts/sram_liberty.py).
+SRAM_LIB_DIR ?= $(WORK_HOME)/lib
+SRAM_VIEWS    = $(foreach m,$(SRAMS),$(m)_slow_1p08V_125C $(m)_fast_1p32V_m55C $(m)_typ_1p20V_25C)
+
+export ADDITIONAL_SLOW_LIBS = $(foreach m,$(SRAMS),$(SRAM_LIB_DIR)/$(m)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach m,$(SRAMS),$(SRAM_LIB_DIR)/$(m)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS  = $(foreach m,$(SRAMS),$(SRAM_LIB_DIR)/$(m)_typ_1p20V_25C.lib)
 export CORNERS              = slow fast
 
 # ----------------------------------------------------------------------------
@@ -58,7 +63,9 @@ export MAX_ROUTING_LAYER = Metal5
 export PLACE_DENSITY         = 0.60
 export GPL_TIMING_DRIVEN     = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+export PRE_GLOBAL_PLACE_TCL  = $(FLOW_SCRIPTS)padding.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)scan_stitch.tcl
+export PRE_DETAIL_PLACE_TCL  = $(FLOW_SCRIPTS)padding.tcl
 
 export SCAN_CHAINS = 8
 
@@ -94,6 +101,19 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)route_layers.tcl
 # TopMetal2.
 export DETAILED_ROUTE_ARGS = -bottom_routing_layer Metal2 -top_routing_layer Metal5 \
                              -drc_report_iter_step 5 -verbose 1
+
+# The final report times each corner on its own parasitics
+export POST_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)final_timing.tcl
+
+# ----------------------------------------------------------------------------
+#  ECO
+# ----------------------------------------------------------------------------
+
+# Margins that the routed design must show at sign-off's parasitics. Hold
+# carries 0.02 ns over the 0.03 ns target, because the ECO's extraction
+# read hold 0.004 ns better than sign-off's on the same layout.
+export ECO_SETUP_MARGIN = 0.25
+export ECO_HOLD_MARGIN  = 0.05
 
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5

@@ -15,34 +15,45 @@ foreach lib $::env(ECO_SLOW_LIBS) { read_liberty -corner slow $lib }
 foreach lib $::env(ECO_FAST_LIBS) { read_liberty -corner fast $lib }
 read_db $::env(ECO_INPUT)
 source $platform/setRC.tcl
+source [file join [file dirname [info script]] corner_rc.tcl]
+source [file join [file dirname [info script]] padding.tcl]
 
-proc extract { spef } {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-  write_spef $spef
-  read_spef $spef
-}
-extract $reports/before.spef
-
+# The constraints come first, because a load set after the parasitics is
+# timed wrongly until they are read again.
 set ::clock_tree_built 1
 read_sdc $::env(CONSTRAINTS_SDC)
+extract_corners $reports/before
 
 # ----------------------------------------------------------------------------
 #  Misses
 # ----------------------------------------------------------------------------
 
+# Margins of the flow settings, which allow for this extraction against
+# sign-off's
+set setup_target $::env(ECO_SETUP_MARGIN)
+set hold_target  $::env(ECO_HOLD_MARGIN)
+
 proc misses { label } {
-  set setup [sta::worst_slack_cmd max]
-  set hold  [sta::worst_slack_cmd min]
-  set slew  [sta::max_slew_violation_count]
+  set setup  [expr {[sta::worst_slack_cmd max] * 1e9}]
+  set hold   [expr {[sta::worst_slack_cmd min] * 1e9}]
+  set slew   [sta::max_slew_violation_count]
   set fanout [sta::max_fanout_violation_count]
-  puts [format "%-7s setup %7.3f ns  hold %7.3f ns  slew misses %d  fanout misses %d" \
-    $label [expr {$setup * 1e9}] [expr {$hold * 1e9}] $slew $fanout]
-  return [expr {$setup < 0 || $hold < 0 || $slew > 0 || $fanout > 0}]
+  set cap    [sta::max_capacitance_violation_count]
+  puts [format "%-7s setup %7.3f ns  hold %7.3f ns  slew misses %d  fanout misses %d  capacitance misses %d" \
+    $label $setup $hold $slew $fanout $cap]
+  return [expr {$setup < $::setup_target || $hold < $::hold_target || $slew > 0 || $fanout > 0 || $cap > 0}]
 }
 
-report_checks -path_delay max -group_path_count 5 -digits 3 -format end > $reports/setup_before.rpt
-report_checks -path_delay min -group_path_count 5 -digits 3 -format end > $reports/hold_before.rpt
+proc endpoint_report { label } {
+  foreach corner {slow fast} {
+    report_checks -corner $corner -path_delay max -group_path_count 20 -digits 3 -format end \
+      > $::reports/setup_${label}_$corner.rpt
+    report_checks -corner $corner -path_delay min -group_path_count 20 -digits 3 -format end \
+      > $::reports/hold_${label}_$corner.rpt
+  }
+}
+
+endpoint_report before
 if { ![misses before] } {
   puts "ECO: nothing to repair"
   write_db $::env(ECO_OUTPUT)
@@ -72,7 +83,7 @@ global_route -start_incremental
 if { [sta::max_slew_violation_count] > 0 || [sta::max_fanout_violation_count] > 0 } {
   repair_design
 }
-repair_timing -setup -hold -setup_margin 0.0 -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+repair_timing -setup -hold -setup_margin $setup_target -hold_margin $hold_target -verbose
 detailed_placement
 
 # Wires of every net whose cells were added, resized, moved or removed go,
@@ -100,6 +111,13 @@ puts "ECO: [llength $touched] nets routed again"
 
 global_route -end_incremental
 detailed_route {*}$::env(DETAILED_ROUTE_ARGS) -output_drc $reports/route_drc.rpt
+
+# Rerouted nets can break the antenna rules again
+if { [check_antennas] > 0 } {
+  repair_antennas
+  detailed_route {*}$::env(DETAILED_ROUTE_ARGS) -output_drc $reports/route_drc.rpt
+  if { [check_antennas] > 0 } { error "ECO: antenna violations remain after repair" }
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
@@ -109,7 +127,6 @@ check_placement
 # ----------------------------------------------------------------------------
 
 write_db $::env(ECO_OUTPUT)
-extract $reports/after.spef
-misses after
-report_checks -path_delay max -group_path_count 5 -digits 3 -format end > $reports/setup_after.rpt
-report_checks -path_delay min -group_path_count 5 -digits 3 -format end > $reports/hold_after.rpt
+extract_corners $reports/after
+endpoint_report after
+if { [misses after] } { puts "ECO: margins still missed after repair" }

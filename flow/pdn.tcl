@@ -27,7 +27,11 @@ add_pdn_ring -grid core -layers {Metal5 TopMetal1} -widths {19 10} -spacings {2 
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal1 -width 10 -pitch 100 -offset 25 \
   -extend_to_boundary
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+# A stack the full width of a strap at every rail took nearly every Metal2
+# and Metal4 track under the strap, and each global-route overflow of the
+# crossbar lay in such a column. Eight cuts a level leave two thirds of the
+# strap's width to signals.
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 8
 add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 
 # ----------------------------------------------------------------------------

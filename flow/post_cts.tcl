@@ -62,6 +62,7 @@ puts "Clock trunks: [llength $::trunk_nets] nets on the double-width rule"
 # constraints can only find once the tree is built.
 set ::clock_tree_built 1
 source $::env(CONSTRAINTS_SDC)
+source [file join [file dirname [info script]] corner_rc.tcl]
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
