@@ -72,6 +72,13 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   if { $last < 0 } { error "chain $chain has no flop that may end it" }
   set order [concat [lreplace $order $last $last] [list [lindex $order $last]]]
 
+  # Nor does it begin on one, so that the scan input never feeds a
+  # synchronizer's first stage straight from the pin.
+  set first 0
+  while { $first < [llength $order] && [string match *first_stage* [[lindex $order $first 0] getName]] } { incr first }
+  if { $first >= [llength $order] - 1 } { error "chain $chain has no flop that may begin it" }
+  set order [concat [list [lindex $order $first]] [lreplace $order $first $first]]
+
   set chain_order($chain) $order
   set start $end
 }
@@ -175,8 +182,9 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     }
     if { [llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0 } { odb::dbNet_destroy $old }
   }
-  lappend report [format "chain %d  %4d flops  %7.0f um  last %s" $chain \
-    [llength $chain_order($chain)] [expr {double($length) / $dbu}] [[lindex $chain_order($chain) end 0] getName]]
+  lappend report [format "chain %d  %4d flops  %7.0f um  first %s  last %s" $chain \
+    [llength $chain_order($chain)] [expr {double($length) / $dbu}] \
+    [[lindex $chain_order($chain) 0 0] getName] [[lindex $chain_order($chain) end 0] getName]]
 }
 puts "Scan stitch: $count flops on $chains chains"
 puts [join $report \n]
