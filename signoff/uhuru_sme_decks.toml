@@ -1,0 +1,30 @@
+# ==========================================================================
+#  uhuru_sme_decks.toml   extra DRC rules on the final layout
+# ==========================================================================
+
+# The release configuration runs the kit's main deck alone. This one adds
+# the extra rules and is run on its own, with --only drc.
+include  = "signoff/uhuru_sme.limits.toml"
+design   = "design.json"
+name     = "uhuru_sme-decks"
+patience = 6
+
+[files]
+synth = "build/flow/synth/uhuru_sme.v"
+def   = "build/flow/final/uhuru_sme.def"
+gds   = "build/flow/final/uhuru_sme.gds"
+
+[decks]
+extra_rules = true
+
+[[macro]]
+name  = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+model = ["tb/sram_macro_model.sv", "tb/RM_IHPSG13_1P_512x64_c2_bm_bist.sv"]
+
+[[macro]]
+name  = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+model = ["tb/sram_macro_model.sv", "tb/RM_IHPSG13_1P_1024x64_c2_bm_bist.sv"]
+
+[[macro]]
+name  = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+model = ["tb/sram_macro_model.sv", "tb/RM_IHPSG13_1P_256x48_c2_bm_bist.sv"]
