@@ -347,11 +347,15 @@ early: $(PLACED_DEF)
 # Checks of every landing
 ci: cases-check bench place check-floorplan equivalence early
 
-# Every check on the routed design, one run at a time, then the project's
-# own checks, which run even when sign-off fails
+# Every check on the routed design with the release bars, then the
+# project's own checks and the hand-off views, which run even when
+# sign-off fails. The closure run adds --record to SIGNOFF_ARGS.
+SIGNOFF_ARGS ?= --release
+
 signoff: $(FINAL_DEF) $(FINAL)/$(TOP).png
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/full; status=$$?; \
-	  $(MAKE) --no-print-directory check-own || status=1; exit $$status
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/full; status=$$?; \
+	  $(MAKE) --no-print-directory check-own || status=1; \
+	  $(MAKE) --no-print-directory handoff || status=1; exit $$status
 
 clean::
 	rm -rf $(SIGNOFF_OUT)
