@@ -401,8 +401,8 @@ of 0.05 ns. Each timing mode below has its own SDC.
 =====  =========  =========  ===================================================
 Mode   clk        tck        Case analysis
 =====  =========  =========  ===================================================
-func   9.708 ns   100 ns     test_mode 0, scan_en 0, BIST enable register 0
-mbist  9.708 ns   100 ns     test_mode 0, scan_en 0, BIST enable register free
+func   9.708 ns   100 ns     test_mode 0, scan_en 0, BIST select register 0
+mbist  9.708 ns   100 ns     test_mode 0, scan_en 0, BIST select register free
 shift  40 ns      100 ns     test_mode 1, scan_en 1
 =====  =========  =========  ===================================================
 
@@ -481,6 +481,127 @@ The margin to 3.0 ns is thin, so the tree is built and measured at the first
 placement. Only the model SRAMs' clocks are advanced, by up to 0.3 ns,
 because their read is the longest path (section 9.1).
 
+6.5 Timing Exceptions
+---------------------
+
+Sign-off counts 16 timing exceptions, nine path exceptions and seven
+set_case_analysis commands, and each has its written reason beside it in
+the SDC. The crossings between ``clk`` and ``tck`` and the asynchronous
+inputs ``rst_n`` and ``trst_n`` each take a set_max_delay of 9.708 ns, the
+functional period, which is kept in shift as well, paired with a
+set_false_path -hold. The nets to A_BIST_EN take the same bound. Every bound
+except the one to A_BIST_EN ignores clock latency. The constraints contain
+no multicycle path, no false path for setup, no clock groups and no
+set_disable_timing, and sign-off finds no timing loop that would need one.
+
+The table below gives every exception in each mode. For a path exception
+the mode columns give the endpoints that it covers, as counted by the
+sign-off timing run of commit ddab45c at the slow corner, 2,052 in all. For
+case analysis they give the value held, or free where the mode leaves the
+pin alone. The func case analysis is applied in sign-off only, so that the
+layout flow repairs scan and BIST paths against the same file. The runs
+named are those of section 10.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 7 7 7 53
+
+   * - Exception
+     - func
+     - mbist
+     - shift
+     - Reason and evidence
+   * - set_case_analysis test_mode
+     - 0
+     - 0
+     - 1
+     - Functional use and BIST hold ``test_mode`` at 0 (Uhuru-SME Interface,
+       section 1). In shift it takes every reset from ``rst_n`` around the
+       reset synchronizer.
+   * - set_case_analysis scan_en
+     - 0
+     - 0
+     - 1
+     - At 0 the scan flops capture and the clock gates follow their enables.
+       At 1 the chains shift and every clock gate is open.
+   * - set_case_analysis on the three BIST select register outputs
+     - 0
+     - free
+     - free
+     - Every SRAM is on its functional port. The select values are timed in
+       the mbist mode, which leaves the register free.
+   * - set_max_delay -from clk -to tck
+     - 16
+     - 16
+     - 16
+     - BIST_STATUS (14 FAIL bits, DONE, RUNNING) into ``tck``, one two-flop
+       synchronizer a bit. The bound keeps the path to the first stage from
+       growing into its settling time. FAIL and DONE are static once RUNNING
+       has fallen, when the status is read (runs bist and bist_faults).
+   * - set_false_path -hold -from clk -to tck
+     - 16
+     - 16
+     - 16
+     - Hold has no meaning between asynchronous clocks, because the first
+       stage takes the data whenever it arrives.
+   * - set_max_delay -from tck -to clk
+     - 4
+     - 4
+     - 4
+     - BIST_CONTROL REQUEST and GROUPS into ``clk``, one two-flop
+       synchronizer a bit. The controller takes GROUPS one cycle after it
+       sees the synchronized REQUEST rise, when every bit has settled (run
+       bist, with every group mask and the REQUEST edge).
+   * - set_false_path -hold -from tck -to clk
+     - 4
+     - 4
+     - 4
+     - As for the crossing into ``tck``.
+   * - set_max_delay -to A_BIST_EN
+     - 0
+     - 14
+     - 14
+     - A_BIST_EN has no timing arc in the SRAM views, so the select net would
+       go untimed. The guard cycle of section 7.2 holds only if the net
+       settles within one cycle. The assertion ``select_guard`` in the mbist
+       unit checks the guard cycles (runs bist and bist_faults). In func the
+       select is held at 0, so no path remains.
+   * - set_max_delay -from rst_n
+     - 3
+     - 3
+     - 736
+     - ``rst_n`` has no launching clock. In func and mbist it reaches only
+       the two flops of the reset synchronizer and the input of its bypass.
+       In shift it also drives the core reset through the bypass.
+   * - set_false_path -hold -from rst_n
+     - 3
+     - 3
+     - 736
+     - No removal check on an input without a launching clock. In func and
+       mbist the synchronizer releases the core reset on ``clk`` (run
+       reset_core, with the assertions ``ready_low_in_reset``,
+       ``ready_low_at_release`` and ``ready_low_after_release``). In shift
+       the tester holds ``rst_n`` high through shift and capture, which no
+       testbench assertion checks.
+   * - set_max_delay -from trst_n
+     - 70
+     - 70
+     - 70
+     - ``trst_n`` resets the TAP's flops directly, as IEEE 1149.1 provides.
+   * - set_false_path -hold -from trst_n
+     - 70
+     - 70
+     - 70
+     - ``tms`` is high while ``trst_n`` rises, so the state machine stays in
+       Test-Logic-Reset whichever rising ``tck`` first sees the release. A
+       status synchronizer may take its input on that edge, which its
+       second stage resolves (run reset_tap).
+   * - Total
+     - 186
+     - 200
+     - 1,666
+     -
+
 7 Test
 ======
 
@@ -491,8 +612,8 @@ Scan uses eight chains, stitched by location after the first global
 placement. Each holds about 620 flops in the first estimate, or about 710
 with the additions of section 2. A load then takes about 710 x 40 ns =
 28 us at the 25 MHz shift clock. The TAP's flops are not on the chains,
-because they run on ``tck``. A chain never ends on the first stage of a
-synchronizer. ``scan_en`` is buffered as a tree and is the test enable of
+because they run on ``tck``. A chain never begins or ends on the first stage
+of a synchronizer (section 7.3). ``scan_en`` is buffered as a tree and is the test enable of
 every clock gate.
 
 7.2 Memory BIST
@@ -527,9 +648,52 @@ the request to have been seen low, also after ``rst_n``.
 
 Every A_MEN and A_BIST_MEN is held low for one cycle before and one cycle
 after A_BIST_EN changes, as the SRAM datasheet requires. The A_BIST_EN pins
-have no timing arc in the Liberty views, so the mbist SDC bounds the net from
-the enable register to them with a one-period set_max_delay. The guard
+have no timing arc in the Liberty views, so the constraints of every mode
+bound the net from the select register to them with a one-period
+set_max_delay. The guard
 cycle relies on that net settling within one cycle.
+
+7.3 Synchronizers in the Scan Chains
+------------------------------------
+
+Every synchronizer on ``clk`` is on a scan chain. These are the reset
+synchronizer and the four two-flop synchronizers of REQUEST and GROUPS in
+the mbist unit. The 16 status synchronizers run on ``tck`` in the TAP and,
+like the TAP's other flops, are not on the chains.
+
+A synchronizer's first stage is never the first or last flop of a chain.
+Its scan links then join it only to other flops on ``clk``, so its output
+loads just its second stage and the next scan input, and no path from or to
+a scan port meets it. The positions below were traced from ``scan_in`` to
+``scan_out`` in the final netlist of the layout built from commit 6500d5b.
+They change with every stitch.
+
+==================  =====  ===========  ============
+Synchronizer        Chain  First stage  Second stage
+==================  =====  ===========  ============
+reset               2      818 of 819   819 of 819
+REQUEST             1      333 of 819   303 of 819
+GROUPS bit 0        1      315 of 819   335 of 819
+GROUPS bit 1        1      334 of 819   336 of 819
+GROUPS bit 2        1      314 of 819   307 of 819
+==================  =====  ===========  ============
+
+Chain 2 ends on the reset synchronizer's second stage, whose output reaches
+the core reset only through the ``test_mode`` bypass, so the scan output
+sees an ordinary flop on ``clk``.
+
+In shift, ``scan_en`` selects the scan input of every flop, so the stages
+shift on ``clk`` like any other link and their asynchronous data inputs are
+not used. ``rst_n``, which resets the synchronizers' flops, is held high,
+and ``test_mode`` takes the core reset from the pin, so the pattern passing
+through the reset synchronizer resets nothing. In capture, the reset
+synchronizer's first stage takes its tied-high input and the second stage
+takes the first, both on ``clk``, and their output is still bypassed. The
+first stages in the mbist unit take REQUEST and GROUPS from the TAP, which
+change only at an Update-DR of BIST_CONTROL or at ``trst_n``, so they
+capture a steady value as long as the TAP is left alone during the test.
+The project's scan check shifts every chain of the final netlist
+(section 10.4). Capture is not simulated.
 
 8 Floorplan
 ===========
@@ -648,6 +812,41 @@ each net) would drop about 48 mV at 1.25 times full-load power, against a
 limit of 24 mV. The strap widths are therefore set from the drop budget, at
 about 6% TopMetal1 cover for each net, and Metal5 buses along the north and
 south edges spread each tap's current.
+
+Each rail joins a TopMetal1 strap through a via stack of eight cuts a level,
+about 3.3 um wide under the 10 um strap. A stack of the strap's full width
+at every rail blocked nearly all Metal2 and Metal4 tracks under the strap,
+and every global-route overflow of the crossbar lay in such a column. The
+crossbar is built mostly of four-input AND-OR-invert cells (sg13g2_a22oi_1),
+which made up nearly half the cells under those overflows against a tenth
+elsewhere in the spine, so each of them keeps one free site on either side.
+With both, global routing ends without overflow.
+
+8.5 Timing Closure
+------------------
+
+Sign-off extracts the kit's nominal rules, takes 1.12 and 0.88 times their
+capacitance at the slow and fast corners, and counts each cut at the
+technology LEF's resistance. The layout flow uses the same values for its
+wire estimates after the clock tree, for its final report and for the ECO
+stage, and reads one SPEF a corner. The platform's own values, one nominal
+set for both corners with a tenth of the cut resistance, made the flow read
+setup 0.43 ns and hold 0.02 ns better than sign-off on the same layout.
+
+The SRAM timing views are used as run-time copies that state the output
+capacitance limit in picofarads, the library's unit, as sign-off reads it.
+The kit's views give it in farads, which the layout tool took as a limit of
+almost zero, so it buffered every A_DOUT pin.
+
+Hold into the SRAM data inputs is the thin check. Their hold requirement at
+the fast corner is about 0.4 ns and rises as the data edge gets faster.
+Hold is first repaired after global routing with a margin of 0.1 ns, but
+the global-route estimates overstate the wires of these short paths by about
+60%, so the routed design loses most of that margin. The ECO stage therefore
+extracts the routed design per corner, repairs every endpoint to 0.05 ns of
+hold and 0.25 ns of setup, routes the changed nets again, repairs antennas
+and places fill. The targets at sign-off are 0.03 ns of hold and 0.2 ns of
+setup in every mode.
 
 9 Budgets
 =========
