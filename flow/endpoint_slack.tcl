@@ -6,6 +6,8 @@ define_corners slow fast
 foreach lib $::env(SLACK_SLOW_LIBS) { read_liberty -corner slow $lib }
 foreach lib $::env(SLACK_FAST_LIBS) { read_liberty -corner fast $lib }
 read_db $::env(SLACK_DB)
+# The func mode's case analysis, as sign-off's reports were timed
+set ::env(SIGNOFF_MODE) func
 set ::clock_tree_built 1
 read_sdc $::env(SLACK_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
@@ -33,7 +35,7 @@ foreach line [split [string trim [read $endpoints]] \n] {
   set slack none
   if { $pin ne {} } {
     set found [find_timing_paths -to $pin -path_delay $side -corner $corner]
-    if { [llength $found] > 0 } { set slack [format %.4f [[lindex $found 0] slack]] }
+    if { [llength $found] > 0 } { set slack [sta::format_time [[lindex $found 0] slack] 4] }
   }
   puts $out "$check\t$name\t$slack"
 }
