@@ -15,12 +15,14 @@ endif
 HANDOFF       := $(BUILD)/handoff
 HANDOFF_WORK  := $(BUILD)/handoff_work
 HANDOFF_STAMP := $(HANDOFF_WORK)/stamps
+HANDOFF_PORTS := $(HANDOFF_WORK)/ports
 
 HANDOFF_FINAL   := $(FLOW_DIR)/final
 HANDOFF_DEF     := $(HANDOFF_FINAL)/$(TOP).def
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_POWER   := $(BUILD)/checks/final/power/summary.csv
-HANDOFF_TAPS    := $(BUILD)/checks/final/ir/taps.csv
+HANDOFF_IR      := $(BUILD)/checks/final/ir
+HANDOFF_TAPS    := $(HANDOFF_IR)/taps.csv
 
 HANDOFF_RC_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
 
@@ -30,11 +32,15 @@ HANDOFF_C_UNIT_slow := 1.12
 HANDOFF_C_UNIT_typ  := 1
 HANDOFF_C_UNIT_fast := 0.88
 
-HANDOFF_LEF   := $(HANDOFF)/$(TOP).lef
-HANDOFF_SPEFS := $(foreach c,$(HANDOFF_CORNERS),$(HANDOFF)/$(TOP)_$(c).spef)
-HANDOFF_LIBS  := $(foreach c,$(HANDOFF_CORNERS),$(HANDOFF)/$(TOP)_$(c).lib)
-HANDOFF_SDCS  := $(addprefix $(HANDOFF)/sdc/,$(notdir $(SDC_FILES)))
-HANDOFF_FILES := $(HANDOFF)/$(TOP).gds $(HANDOFF)/$(TOP).v $(HANDOFF)/power.csv $(HANDOFF)/taps.csv
+HANDOFF_LEF     := $(HANDOFF)/$(TOP).lef
+HANDOFF_NETLIST := $(HANDOFF)/$(TOP).v
+HANDOFF_SPEFS   := $(foreach c,$(HANDOFF_CORNERS),$(HANDOFF)/$(TOP)_$(c).spef)
+HANDOFF_LIBS    := $(foreach c,$(HANDOFF_CORNERS),$(HANDOFF)/$(TOP)_$(c).lib)
+HANDOFF_SDCS    := $(addprefix $(HANDOFF)/sdc/,$(notdir $(SDC_FILES)))
+HANDOFF_FIGURES := $(HANDOFF)/power.csv $(HANDOFF)/taps.csv
+HANDOFF_REPORT  := $(HANDOFF)/model_check.rpt
+
+HANDOFF_CHECK_LEFS = $(TECH_LEF) $(CELL_LEFS)
 
 $(shell mkdir -p $(HANDOFF_STAMP))
 
@@ -53,7 +59,7 @@ $(HANDOFF_STAMP)/$(1).sum: FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "handoff $(1): inputs changed"; fi
 endef
 
-# A view that is rebuilt takes the manifest away until the check passes again
+# A view that is rebuilt takes the manifest away until the checks pass again
 define open_handoff
 	mkdir -p $(HANDOFF)
 	rm -f $(HANDOFF)/MANIFEST
@@ -92,6 +98,22 @@ $(HANDOFF_LEF): $(HANDOFF_STAMP)/abstract.sum
 	grep '^TopMetal2 taps' $(HANDOFF_WORK)/abstract.log
 
 # ----------------------------------------------------------------------------
+#  Netlist
+# ----------------------------------------------------------------------------
+
+# Written from the final DEF, as sign-off's timing netlist is
+HANDOFF_FUNCTIONAL := $(HANDOFF_WORK)/$(TOP).functional.v
+
+$(eval $(call handoff_stamp,netlist,$(HANDOFF_DEF) flow/handoff_netlist.tcl,HANDOFF_VIEW_SETTINGS))
+
+$(HANDOFF_NETLIST) $(HANDOFF_FUNCTIONAL) &: $(HANDOFF_STAMP)/netlist.sum
+	$(open_handoff)
+	TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" HANDOFF_DEF=$(HANDOFF_DEF) \
+	HANDOFF_NETLIST=$(HANDOFF_NETLIST) HANDOFF_FUNCTIONAL=$(HANDOFF_FUNCTIONAL) \
+	  $(call view_script,flow/handoff_netlist.tcl,$(HANDOFF_WORK)/netlist.log)
+	grep '^left out' $(HANDOFF_WORK)/netlist.log
+
+# ----------------------------------------------------------------------------
 #  Constraints
 # ----------------------------------------------------------------------------
 
@@ -125,45 +147,152 @@ $(HANDOFF)/$(TOP)_%.lib: $(HANDOFF)/$(TOP)_%.spef $(HANDOFF_MODEL_SDC) $(HANDOFF
 	HANDOFF_DEF=$(HANDOFF_DEF) HANDOFF_SPEF=$< HANDOFF_SDC=$(abspath $(HANDOFF_MODEL_SDC)) \
 	HANDOFF_LIBRARY=$(TOP)_$* HANDOFF_CELL=$(TOP) HANDOFF_LIB=$(abspath $(HANDOFF_WORK))/$(TOP)_$*.lib \
 	  $(call view_script,flow/handoff_model.tcl,$(HANDOFF_WORK)/model_$*.log)
+	grep '^bounded input' $(HANDOFF_WORK)/model_$*.log
 	mv $(HANDOFF_WORK)/$(TOP)_$*.lib $@
 
 # ----------------------------------------------------------------------------
-#  Layout, netlist and figures
+#  Layout and power figures
 # ----------------------------------------------------------------------------
 
-HANDOFF_COPY_SETTINGS = $(HANDOFF_FILES)
-HANDOFF_COPY_INPUTS   = $(HANDOFF_FINAL)/$(TOP).gds $(HANDOFF_FINAL)/$(TOP).v $(HANDOFF_POWER) $(HANDOFF_TAPS)
-$(eval $(call handoff_stamp,copies,$(HANDOFF_COPY_INPUTS),HANDOFF_COPY_SETTINGS))
+HANDOFF_GDS_SETTINGS = $(HANDOFF)/$(TOP).gds
+$(eval $(call handoff_stamp,gds,$(HANDOFF_FINAL)/$(TOP).gds,HANDOFF_GDS_SETTINGS))
 
-$(HANDOFF_FILES) &: $(HANDOFF_STAMP)/copies.sum
+$(HANDOFF)/$(TOP).gds: $(HANDOFF_STAMP)/gds.sum
 	$(open_handoff)
-	cp $(HANDOFF_FINAL)/$(TOP).gds $(HANDOFF_FINAL)/$(TOP).v $(HANDOFF)/
-	cp $(HANDOFF_POWER) $(HANDOFF)/power.csv
-	cp $(HANDOFF_TAPS) $(HANDOFF)/taps.csv
+	cp $(HANDOFF_FINAL)/$(TOP).gds $@
+
+# SRAM power at the datasheets' typical figures, from Uhuru-SME
+# Specification, section 9.2 (uW/MHz and banks busy at full load)
+HANDOFF_SRAM_DATASHEET := RM_IHPSG13_1P_512x64_c2_bm_bist=91.4:8 \
+                          RM_IHPSG13_1P_1024x64_c2_bm_bist=118.1:2 \
+                          RM_IHPSG13_1P_256x48_c2_bm_bist=55.1:0
+HANDOFF_CLOCK_MHZ      := 103
+
+# The power and IR checks keep the checksums of the layout that they read,
+# so figures of an older layout stop here.
+HANDOFF_CHECKED_LAYOUT := $(BUILD)/checks/final/inputs.sum
+
+HANDOFF_FIGURE_SETTINGS = $(HANDOFF_SRAM_DATASHEET) $(HANDOFF_CLOCK_MHZ)
+HANDOFF_FIGURE_INPUTS   = $(HANDOFF_POWER) $(HANDOFF_TAPS) $(HANDOFF_IR)/VDD.voltage.csv \
+                          $(HANDOFF_IR)/VSS.voltage.csv scripts/handoff_power.py $(HANDOFF_CHECKED_LAYOUT) \
+                          $(HANDOFF_DEF) $(HANDOFF_FINAL)/$(TOP).v
+$(eval $(call handoff_stamp,figures,$(HANDOFF_FIGURE_INPUTS),HANDOFF_FIGURE_SETTINGS))
+
+$(HANDOFF_FIGURES) &: $(HANDOFF_STAMP)/figures.sum
+	$(open_handoff)
+	@sha256sum --quiet -c $(HANDOFF_CHECKED_LAYOUT) \
+	  || { echo "power and IR figures are of another layout: run make check-power check-ir"; exit 1; }
+	python3 scripts/handoff_power.py --summary $(HANDOFF_POWER) --taps $(HANDOFF_TAPS) --ir $(HANDOFF_IR) \
+	  $(addprefix --sram ,$(HANDOFF_SRAM_DATASHEET)) --mhz $(HANDOFF_CLOCK_MHZ) \
+	  --power-csv $(HANDOFF)/power.csv --taps-csv $(HANDOFF)/taps.csv
+
+# ============================================================================
+#  Checks
+# ============================================================================
+
+# Each check takes the manifest away, leaves its short output in a log and
+# stops make on a failure, with that output shown.
+# $(1) log, $(2) command
+define handoff_check
+	rm -f $(1) $(HANDOFF)/MANIFEST
+	$(2) > $(1).new || { cat $(1).new; exit 1; }
+	mv $(1).new $(1)
+	cat $(1)
+endef
 
 # ----------------------------------------------------------------------------
-#  Check and manifest
+#  Abstract and Liberty pins
 # ----------------------------------------------------------------------------
 
-HANDOFF_CHECK_SETTINGS = $(HANDOFF_CORNERS)
-$(eval $(call handoff_stamp,check,scripts/check_handoff.py flow/config.mk,HANDOFF_CHECK_SETTINGS))
+HANDOFF_CHECK_SETTINGS = $(HANDOFF_CORNERS) $(HANDOFF_CHECK_LEFS)
+$(eval $(call handoff_stamp,check,scripts/check_handoff.py scripts/netlist.py flow/config.mk,HANDOFF_CHECK_SETTINGS))
 
-$(HANDOFF_WORK)/check.log: $(HANDOFF_LEF) $(HANDOFF_LIBS) $(HANDOFF_FILES) $(HANDOFF_STAMP)/check.sum
-	rm -f $(HANDOFF)/MANIFEST
-	python3 scripts/check_handoff.py --lef $(HANDOFF_LEF) --netlist $(HANDOFF)/$(TOP).v \
+$(HANDOFF_WORK)/check.log: $(HANDOFF_LEF) $(HANDOFF_LIBS) $(HANDOFF_NETLIST) $(HANDOFF_STAMP)/check.sum
+	$(call handoff_check,$@,python3 scripts/check_handoff.py --lef $(HANDOFF_LEF) --netlist $(HANDOFF_NETLIST) \
 	  --def $(HANDOFF_DEF) --config flow/config.mk --top $(TOP) --clock clk --clock tck \
-	  $(foreach c,$(HANDOFF_CORNERS),--lib $(c)=$(HANDOFF)/$(TOP)_$(c).lib) > $@.new \
-	  || { cat $@.new; exit 1; }
+	  --cell-lef $(HANDOFF_CHECK_LEFS) \
+	  $(foreach c,$(HANDOFF_CORNERS),--lib $(c)=$(HANDOFF)/$(TOP)_$(c).lib))
+
+# ----------------------------------------------------------------------------
+#  Models against the flat block
+# ----------------------------------------------------------------------------
+
+# Each corner's model is timed in a stand-in top and the routed block flat,
+# both with the functional constraints as the hand-off gives them.
+HANDOFF_PORT_SETTINGS = $(HANDOFF_VIEW_SETTINGS) $(value top_script) $(HANDOFF_TOP_MESSAGES) \
+                        $(foreach c,$(HANDOFF_CORNERS),$(LIBS_$(c)))
+$(eval $(call handoff_stamp,ports,scripts/port_timing.tcl,HANDOFF_PORT_SETTINGS))
+
+HANDOFF_PORT_SDC := $(HANDOFF)/sdc/$(notdir $(FLOW_SDC))
+
+$(HANDOFF_PORTS)/flat_%.csv: $(HANDOFF)/$(TOP)_%.spef $(HANDOFF_SDCS) $(HANDOFF_STAMP)/ports.sum
+	mkdir -p $(@D)
+	PORT_LIBS="$(LIBS_$*)" TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" PORT_DEF=$(HANDOFF_DEF) \
+	PORT_SPEF=$< PORT_SDC=$(abspath $(HANDOFF_PORT_SDC)) PORT_CSV=$@ \
+	  $(call view_script,scripts/port_timing.tcl,$(HANDOFF_PORTS)/flat_$*.log)
+
+$(HANDOFF_PORTS)/model_%.csv: $(HANDOFF)/$(TOP)_%.lib $(HANDOFF_NETLIST) $(HANDOFF_SDCS) $(HANDOFF_STAMP)/ports.sum
+	mkdir -p $(@D)
+	PORT_LIBS="$(LIBS_$*)" PORT_MODEL=$< PORT_NETLIST=$(HANDOFF_NETLIST) PORT_CELL=$(TOP) \
+	PORT_TOP=$(HANDOFF_PORTS)/top_$*.v PORT_SDC=$(abspath $(HANDOFF_PORT_SDC)) PORT_CSV=$@ \
+	  $(call top_script,scripts/port_timing.tcl,$(HANDOFF_PORTS)/model_$*.log)
+
+HANDOFF_PORT_CSVS = $(foreach c,$(HANDOFF_CORNERS),$(HANDOFF_PORTS)/flat_$(c).csv $(HANDOFF_PORTS)/model_$(c).csv)
+
+$(HANDOFF_REPORT): $(HANDOFF_PORT_CSVS) scripts/check_models.py
+	$(open_handoff)
+	$(call handoff_check,$@,python3 scripts/check_models.py --constraints $(notdir $(FLOW_SDC)) \
+	  $(foreach c,$(HANDOFF_CORNERS),--corner $(c)=$(HANDOFF_PORTS)/flat_$(c).csv,$(HANDOFF_PORTS)/model_$(c).csv))
+
+# ----------------------------------------------------------------------------
+#  Netlist, equivalence and parasitics
+# ----------------------------------------------------------------------------
+
+# The checker refuses paths through a symbolic link, as for the placed
+# netlist
+HANDOFF_EQ_DIR := $(realpath $(BUILD))/handoff_work/equivalence
+
+HANDOFF_EQUIVALENCE_SETTINGS = $(SLOW_LIBS) $(value prove_equivalence) $(value prove_handoff_equivalence)
+$(eval $(call handoff_stamp,equivalence,$(EQUIVALENCE_JOB) $(RTL),HANDOFF_EQUIVALENCE_SETTINGS))
+
+$(HANDOFF_WORK)/equivalence.log: $(HANDOFF_FUNCTIONAL) $(HANDOFF_STAMP)/equivalence.sum
+	rm -f $@
+	$(call prove_handoff_equivalence,$(HANDOFF_FUNCTIONAL),$(HANDOFF_EQ_DIR),$@.new)
 	mv $@.new $@
-	cat $@
+
+$(eval $(call handoff_stamp,netlist_check,scripts/check_netlist.py scripts/netlist.py $(HANDOFF_FINAL)/$(TOP).v,HANDOFF_CHECK_SETTINGS))
+
+$(HANDOFF_WORK)/netlist_check.log: $(HANDOFF_NETLIST) $(HANDOFF_SPEFS) $(HANDOFF_WORK)/equivalence.log \
+                                   $(HANDOFF_STAMP)/netlist_check.sum
+	$(call handoff_check,$@,python3 scripts/check_netlist.py --netlist $(HANDOFF_NETLIST) \
+	  --against flow=$(HANDOFF_FINAL)/$(TOP).v --lef $(HANDOFF_CHECK_LEFS) \
+	  $(foreach c,$(HANDOFF_CORNERS),--spef $(c)=$(HANDOFF)/$(TOP)_$(c).spef))
+
+# ----------------------------------------------------------------------------
+#  Power and taps
+# ----------------------------------------------------------------------------
+
+$(eval $(call handoff_stamp,figures_check,scripts/check_power_figures.py $(HANDOFF_POWER) $(HANDOFF_TAPS),HANDOFF_FIGURE_SETTINGS))
+
+$(HANDOFF_WORK)/figures_check.log: $(HANDOFF_FIGURES) $(HANDOFF_LEF) $(HANDOFF_STAMP)/figures_check.sum
+	$(call handoff_check,$@,python3 scripts/check_power_figures.py --power $(HANDOFF)/power.csv \
+	  --taps $(HANDOFF)/taps.csv --lef $(HANDOFF_LEF) --summary $(HANDOFF_POWER) --source-taps $(HANDOFF_TAPS) \
+	  $(addprefix --sram ,$(HANDOFF_SRAM_DATASHEET)) --mhz $(HANDOFF_CLOCK_MHZ))
+
+# ----------------------------------------------------------------------------
+#  Manifest
+# ----------------------------------------------------------------------------
+
+HANDOFF_CHECKS := $(HANDOFF_WORK)/check.log $(HANDOFF_REPORT) $(HANDOFF_WORK)/netlist_check.log \
+                  $(HANDOFF_WORK)/figures_check.log
 
 HANDOFF_COMMIT = $(shell git rev-parse HEAD) \
                  $(if $(shell git --no-optional-locks status --porcelain --untracked-files=no),with uncommitted changes)
 $(eval $(call handoff_stamp,commit,,HANDOFF_COMMIT))
 
 # The manifest is written last, so that it stands only beside views that
-# passed the check
-$(HANDOFF)/MANIFEST: $(HANDOFF_WORK)/check.log $(HANDOFF_SPEFS) $(HANDOFF_SDCS) $(HANDOFF_STAMP)/commit.sum
+# passed every check
+$(HANDOFF)/MANIFEST: $(HANDOFF_CHECKS) $(HANDOFF)/$(TOP).gds $(HANDOFF_SDCS) $(HANDOFF_STAMP)/commit.sum
 	{ echo "$(TOP) hand-off views"; \
 	  echo "commit $(strip $(HANDOFF_COMMIT))"; \
 	  echo; \

@@ -10,6 +10,8 @@ import subprocess
 import sys
 import tempfile
 
+from netlist import Netlist, NetlistError
+
 CORNERS = {
     "slow": {"voltage": 1.08, "temperature": 125.0},
     "typ":  {"voltage": 1.20, "temperature": 25.0},
@@ -19,7 +21,9 @@ SPEED_ORDER = ["fast", "typ", "slow"]
 TAP_LAYER = "TopMetal2"
 TAPS_PER_RAIL = 5
 SUPPLIES = ["VDD", "VSS"]
+BLOCKED_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1"]
 TOLERANCE = 0.0005
+ANTENNA_TOLERANCE = 0.001
 
 failures = []
 
@@ -73,7 +77,7 @@ def config_die(path):
 # ----------------------------------------------------------------------------
 
 def read_lef(path):
-    macro = {"size": None, "pins": {}, "obs_layers": set()}
+    macro = {"size": None, "pins": {}, "obs_layers": set(), "obs": {}}
     pin = None
     layer = None
     in_obs = False
@@ -85,8 +89,12 @@ def read_lef(path):
             if words[0] == "SIZE":
                 macro["size"] = (float(words[1]), float(words[3]))
             elif words[0] == "PIN":
-                pin = {"direction": None, "shapes": []}
+                pin = {"direction": None, "shapes": [], "gate": 0.0, "diff": 0.0}
                 macro["pins"][words[1]] = pin
+            elif words[0] == "ANTENNAGATEAREA" and pin is not None:
+                pin["gate"] += float(words[1])
+            elif words[0] == "ANTENNADIFFAREA" and pin is not None:
+                pin["diff"] += float(words[1])
             elif words[0] == "END" and pin is not None and len(words) > 1 and words[1] in macro["pins"]:
                 pin = None
             elif words[0] == "OBS":
@@ -99,6 +107,8 @@ def read_lef(path):
                     macro["obs_layers"].add(layer)
             elif words[0] == "RECT" and pin is not None and not in_obs:
                 pin["shapes"].append((layer, tuple(float(v) for v in words[1:5])))
+            elif words[0] == "RECT" and in_obs:
+                macro["obs"].setdefault(layer, []).append(tuple(float(v) for v in words[1:5]))
     return macro
 
 
@@ -188,6 +198,107 @@ def check_lef(lef, ports, die, def_pins):
         given = sorted((layer, tuple(round(v, 4) for v in box)) for layer, box in pin["shapes"])
         if wanted != given:
             fail("lef", "pin %s differs from the DEF: %s against %s" % (name, given[:2], wanted[:2]))
+
+
+# ----------------------------------------------------------------------------
+#  Sides, obstructions and antenna areas
+# ----------------------------------------------------------------------------
+
+def side(shapes, die):
+    sides = set()
+    for _, (x0, y0, x1, y1) in shapes:
+        if abs(x0) <= TOLERANCE:
+            sides.add("west")
+        if abs(x1 - die[0]) <= TOLERANCE:
+            sides.add("east")
+        if abs(y0) <= TOLERANCE:
+            sides.add("south")
+        if abs(y1 - die[1]) <= TOLERANCE:
+            sides.add("north")
+    return "+".join(sorted(sides)) or "inside"
+
+
+def check_sides(lef, die, def_pins):
+    counts = {}
+    for name, pin in lef["pins"].items():
+        given = side(pin["shapes"], die)
+        if name in def_pins and side(def_pins[name], die) != given:
+            fail("lef", "pin %s is on the %s side, the DEF has %s" % (name, given, side(def_pins[name], die)))
+        if given == "inside":
+            fail("lef", "pin %s does not reach the outline" % name)
+        if name not in SUPPLIES:
+            counts[given] = counts.get(given, 0) + 1
+    return counts
+
+
+def check_obstructions(lef, die):
+    whole = (0.0, 0.0) + die
+    for layer in BLOCKED_LAYERS:
+        covered = any(all(abs(a - b) <= TOLERANCE for a, b in zip(box, whole)) for box in lef["obs"].get(layer, []))
+        if not covered:
+            fail("lef", "%s is not blocked over the whole die" % layer)
+    for layer in lef["obs"]:
+        if layer not in BLOCKED_LAYERS:
+            fail("lef", "obstruction on %s" % layer)
+    for rail in SUPPLIES:
+        for layer, _ in lef["pins"].get(rail, {"shapes": []})["shapes"]:
+            if layer != TAP_LAYER:
+                fail("lef", "%s has a shape on %s" % (rail, layer))
+                break
+
+
+def read_cell_antennas(paths):
+    """Gate and diffusion area of every cell pin, in um2."""
+    areas = {}
+    for path in paths:
+        macro = pin = None
+        with open(path) as lef:
+            for raw in lef:
+                words = raw.replace(";", " ").split()
+                if not words:
+                    continue
+                if words[0] == "MACRO":
+                    macro, pin = words[1], None
+                elif words[0] == "PIN" and macro:
+                    pin = words[1]
+                    areas[(macro, pin)] = [0.0, 0.0]
+                elif words[0] == "ANTENNAGATEAREA" and pin:
+                    areas[(macro, pin)][0] += float(words[1])
+                elif words[0] == "ANTENNADIFFAREA" and pin:
+                    areas[(macro, pin)][1] += float(words[1])
+                elif words[0] == "END" and len(words) > 1 and words[1] == pin:
+                    pin = None
+    return areas
+
+
+def check_antennas(lef, design, cell_areas):
+    pins = {}
+    for name, (cell, connections) in design.instances.items():
+        for port, bits in connections.items():
+            for index, net in enumerate(bits):
+                bit = port if len(bits) == 1 else "%s[%d]" % (port, len(bits) - 1 - index)
+                area = cell_areas.get((cell, bit), cell_areas.get((cell, port)))
+                if area is None:
+                    continue
+                totals = pins.setdefault(design.resolve(net), [0.0, 0.0])
+                totals[0] += area[0]
+                totals[1] += area[1]
+    checked = 0
+    for name, direction in design.ports.items():
+        for bit in design._bits([name]):
+            pin = lef["pins"].get(bit)
+            if pin is None:
+                continue
+            gate, diff = pins.get(design.resolve(bit), (0.0, 0.0))
+            if direction == "input" and pin["gate"] <= 0:
+                fail("antenna", "input %s has no ANTENNAGATEAREA" % bit)
+            if direction == "output" and pin["diff"] <= 0:
+                fail("antenna", "output %s has no ANTENNADIFFAREA" % bit)
+            for kind, given, wanted in (("gate", pin["gate"], gate), ("diffusion", pin["diff"], diff)):
+                if abs(given - wanted) > max(ANTENNA_TOLERANCE, ANTENNA_TOLERANCE * wanted):
+                    fail("antenna", "%s %s area %.4f um2, the routed netlist gives %.4f" % (bit, kind, given, wanted))
+            checked += 1
+    return checked
 
 
 # ----------------------------------------------------------------------------
@@ -392,6 +503,7 @@ def main():
     parser.add_argument("--lib", action="append", default=[], metavar="CORNER=FILE", required=True)
     parser.add_argument("--top", default="uhuru_sme")
     parser.add_argument("--clock", action="append", default=[], metavar="PORT", required=True)
+    parser.add_argument("--cell-lef", nargs="+", required=True, help="technology and cell LEFs of the netlist")
     parser.add_argument("--sta", default="sta")
     arguments = parser.parse_args()
 
@@ -403,6 +515,13 @@ def main():
     lef = read_lef(arguments.lef)
     def_pins = read_def_pins(arguments.def_file) if arguments.def_file else None
     check_lef(lef, ports, die, def_pins)
+    sides = check_sides(lef, die, def_pins or {})
+    check_obstructions(lef, die)
+    try:
+        design = Netlist(arguments.netlist, arguments.cell_lef)
+    except (OSError, NetlistError) as error:
+        raise SystemExit("netlist: %s" % error)
+    antennas = check_antennas(lef, design, read_cell_antennas(arguments.cell_lef))
 
     libraries = dict(item.split("=", 1) for item in arguments.lib)
     for corner in libraries:
@@ -444,6 +563,9 @@ def main():
             highs = [high for _, high in arcs[corner].values()]
             print("%-4s clock to output: %d arcs, %.3f to %.3f ns" % (
                 corner, len(arcs[corner]), min(lows), max(highs)))
+    print("signal pins by side: %s" % ", ".join("%s %d" % item for item in sorted(sides.items())))
+    print("obstructions: %s" % ", ".join(sorted(lef["obs"])))
+    print("antenna areas checked on %d signal pins" % antennas)
     print("arcs compared between corners: %d" % compared)
 
     if failures:
