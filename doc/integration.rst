@@ -20,17 +20,21 @@ architecture, floorplan and clocking in Uhuru-SME Specification.
 
 The die is 3,032.64 x 2,165.94 um, around a core of 2,885.76 x 2,060.10 um
 (1.4:1, long from west to east), fixed at RTL freeze from the measured cell
-area. The block runs from one 1.2 V supply (VDD,
-VSS). Inside, it uses Metal1 to Metal5 for signals and Metal5 and TopMetal1
-for its grid, and these layers are blocked to the chip over the whole
-outline. TopMetal2 is drawn only at the supply taps, and the rest of
-TopMetal2 over the block belongs to the chip.
+area. The block runs from one 1.2 V supply (VDD, VSS) and holds 14 SRAM
+macros. Inside, it uses Metal1 to Metal5 for signals and Metal5 and
+TopMetal1 for its grid, and these layers are blocked to the chip over the
+whole outline. TopMetal2 is drawn only at the ten supply taps.
 
-Measured figures name the run that made them (run records of the
-repository). The rest are planned budgets.
+Measured figures come from run r09, the sign-off run and the project's own
+checks on the final layout of commit 26f2be7. The corners are slow (1.08 V,
+125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C). Figures without a
+run are budgets of the specification.
 
 2 Ports and Budgets
 ===================
+
+2.1 Budgets
+-----------
 
 The ports are grouped by edge as follows. The delay budget is the part of
 the cycle that the logic outside the block may use, counted from the mean
@@ -42,36 +46,138 @@ Ports               Edge   Pins  Budget outside          Driver and load
 ==================  =====  ====  ======================  =====================
 s_axis_*            west   67    3.9 ns in and out       sg13g2_buf_1, 10 fF
 m_axis_*            east   67    4.9 ns in and out       sg13g2_buf_1, 40 fF
-clk                 south  1     clock, centre of edge   sg13g2_buf_8, 10 fF
+clk                 south  1     clock                   sg13g2_buf_8, 10 fF
 rst_n, TAP, test    south  24    40% of their period     sg13g2_buf_1, 20 fF
 ==================  =====  ====  ======================  =====================
 
-The stream pins lie at the height of the middle channel between the macros
-(channel 2), which the LEF abstract gives exactly. The
-bridge must route its 67 wires to the east pins across the channel within
-its 4.9 ns. Inside the block this
-leaves 9.708 - 3.9 = 5.8 ns on the west ports and 4.8 ns on the east ports,
-less the clock uncertainty. The south pins lie within the span of the logic
-between the macro columns, about 1,300 um wide around the centre of the
-edge.
+Inside the block this leaves 9.708 - 3.9 = 5.8 ns on the west ports and
+4.8 ns on the east ports, less the clock uncertainty of 0.3 ns. The bridge
+must route its 67 wires to the east pins across the channel within its
+4.9 ns. In scan shift every port has 40% of the 40 ns period, or 16 ns.
 
-In functional use ``test_mode`` and ``scan_en`` must be held at 0.
+The stream pins lie in channel 2, from 1,148.70 to 1,309.14 um above the
+south edge on both sides, and the south pins lie from 888.00 to 1,516.32 um
+east of the west edge, with ``clk`` at 1,516.32 um (run r09). The signal
+pins are on Metal3 at the west and east edges and on Metal2 at the south
+edge. The LEF abstract gives every pin exactly.
 
-3 Clocks
-========
+2.2 Port Registers
+------------------
+
+Every output is driven from a register through buffers alone, and every
+input reaches its registers through one port buffer (section 6). The
+registers behind each port group and the sign-off slack of their paths in
+func are given below (run r09, setup at the slow corner and hold at the
+fast corner). A dash marks a hold path that the reports do not list
+(section 8). Sign-off takes the mean arrival over 226 port registers on
+``clk``.
+
+=================  ======================================  =======  =======
+Ports              Registers                               Setup    Hold
+                                                           ns       ns
+=================  ======================================  =======  =======
+s_axis_tdata,      skid buffer and main register of the    +1.211   +0.179
+tvalid, tlast      input parser, enable of its clock gate
+s_axis_tready      ready register of the input parser      +3.479   +0.537
+m_axis_tdata,      output registers of the result stream   +2.814   +0.267
+tvalid, tlast
+m_axis_tready      output registers and pop flag of the    +1.293   +0.266
+                   result stream
+scan_in            first flop of each chain                +4.091   +0.138
+scan_out           last flop of each chain                 +4.208   +0.207
+tms, tdi           TAP state and shift registers, rising   +57.449  --
+                   ``tck``
+tdo                TAP output register, falling ``tck``    +9.207   +50.119
+=================  ======================================  =======  =======
+
+The worst setup path of the whole block in func and mbist runs from
+``s_axis_tdata[59]`` to the enable of the input parser's clock gate.
+
+2.3 Hold at the Ports
+---------------------
+
+Hold at every port is checked with a minimum delay of 0 ns outside the
+block, counted from the mean clock arrival at the port registers. The slack
+below is therefore the time by which the chip's launching registers may be
+clocked earlier, or its capturing registers later, than the block's mean
+arrival, when the logic outside adds no delay. The hold uncertainty of
+0.05 ns is already taken. The figures are those of func and mbist, which
+agree (run r09).
+
+======================  =======  =======  =======
+Ports                   slow     typical  fast
+======================  =======  =======  =======
+s_axis inputs           +0.555   +0.314   +0.179
+s_axis_tready           +1.615   +0.903   +0.537
+m_axis outputs          +0.733   +0.427   +0.267
+m_axis_tready           +0.832   +0.467   +0.266
+scan_in                 +0.481   +0.271   +0.138
+scan_out                +0.650   +0.363   +0.207
+======================  =======  =======  =======
+
+The fast corner binds. With no delay outside the block, the front end's
+registers may be clocked at most 0.179 ns before and 0.537 ns after the
+block's mean arrival, and the bridge's at most 0.266 ns before and
+0.267 ns after it.
+
+3 Clocks and Modes
+==================
+
+3.1 Clocks
+----------
 
 ``clk`` runs at 103 MHz (9.708 ns) in functional use and in memory BIST. In
 scan shift the tester supplies it at 25 MHz at the block's pin. ``tck`` runs
-at 10 MHz and is asynchronous to ``clk``. No clock is divided or generated
-inside the block, and no clock leaves it.
+at 10 MHz in every mode and is asynchronous to ``clk``. No clock is divided
+or generated inside the block, and no clock leaves it.
 
-Insertion delay from the ``clk`` pin to every sink is at most 3.0 ns at the
-slow corner. The routed block measured 2.645 ns at the slow corner, 1.665 ns
-at typical and 1.106 ns at fast at its worst sink (run r06). The chip must balance the clock at
-the front end's and the bridge's port registers to the block's insertion
-delay, because the port budgets of section 2 count from the mean arrival on
-both sides. The Liberty timing model of each corner gives the measured
-insertion delay.
+3.2 Modes and Test Pins
+-----------------------
+
+The block is timed in three modes, each with its own constraints. The chip
+must hold the test pins at the values below. The BIST select register is
+internal and is listed because the modes differ in it.
+
+=====  ========  =========  =======  ================  =====================
+Mode   clk       test_mode  scan_en  BIST select       Use
+                                     register
+=====  ========  =========  =======  ================  =====================
+func   9.708 ns  0          0        0                 search
+mbist  9.708 ns  0          0        set from the TAP  BIST of the 14 SRAMs
+shift  40 ns     1          1        free              scan load and unload
+=====  ========  =========  =======  ================  =====================
+
+In shift the tester must hold ``rst_n`` high, and ``test_mode`` takes every
+core reset from ``rst_n`` around the reset synchronizer. Scan capture
+(``test_mode`` 1, ``scan_en`` 0) has no constraints of its own. Its data
+paths are those of func, timed at 9.708 ns.
+
+A BIST is started and read through the TAP (BIST_CONTROL and BIST_STATUS,
+Uhuru-SME Interface, section 8). With all three groups it takes about
+18,000 cycles of ``clk``, or about 175 us. While it runs, the input stream
+is held, and a falling REQUEST, ``rst_n`` or ``trst_n`` ends it.
+
+3.3 Clock Insertion Delay
+-------------------------
+
+The chip must balance the clock at the front end's and the bridge's port
+registers to the block's mean arrival at its own port registers, because
+the budgets of section 2 count from that mean on both sides. The mean
+arrival, the largest distance of a port register from it (port skew) and
+the latest sink of the tree are given below for each corner (run r09). The
+latest sink is held to 3.0 ns at the slow corner.
+
+============  ===========  =========  ===========  ===========
+Corner        clk mean     Port skew  clk latest   tck mean
+              arrival ns   ns         sink ns      arrival ns
+============  ===========  =========  ===========  ===========
+slow          2.321        0.088      2.546        0.960
+typical       1.469        0.056      1.632        0.610
+fast          0.996        0.033      1.125        0.409
+============  ===========  =========  ===========  ===========
+
+The mean arrival is the same in all three modes. ``tck`` is balanced with
+nothing at the top, and its figures are given for timing the test port.
 
 4 Resets
 ========
@@ -118,54 +224,138 @@ The block has no output enable for ``tdo``. Its value is defined only in the
 Shift-IR and Shift-DR states, so any high-impedance state that the chip's
 test port needs must be made outside the block.
 
+4.3 Reset Sequence
+------------------
+
+Neither domain has a reset of its own at power-up, so both resets must be
+asserted before use. Neither reset touches the other domain, so they may be
+released in either order. The sequence into functional use is as follows.
+
+1. Hold ``test_mode`` and ``scan_en`` at 0 and ``tms`` high, and start
+   ``clk``.
+2. Assert ``rst_n`` and ``trst_n``.
+3. Release ``trst_n`` with ``tms`` still high. The TAP stays in
+   Test-Logic-Reset with BYPASS selected and the BIST request clear.
+4. Release ``rst_n`` from a flop on ``clk``. ``clk`` must keep running,
+   because the release passes the two-flop reset synchronizer.
+   ``s_axis_tready`` rises once the release has reached the engine.
+5. Send the one-beat null packet, then load and commit the ROI and the
+   model. The first beat on the result stream is the lone RESET trailer.
+
+A BIST after ``rst_n`` needs REQUEST to be seen low first, so a request left
+set across the reset must be cleared and set again.
+
 5 Power
 =======
 
-5.1 Supply Taps
----------------
+5.1 Supply Taps and Keep-outs
+-----------------------------
 
-Supply enters at five TopMetal2 taps for each rail, on the north and south
-edges, in the order below. No other TopMetal2 is drawn in the block, and the
-chip's TopMetal2 grid must connect to every tap.
+Supply enters at five TopMetal2 taps for each rail, each a 24 x 40 um pin
+at the north or south edge. Nothing else is drawn on TopMetal2, and the
+abstract blocks Metal1 to TopMetal1 over the whole outline. The rest of
+TopMetal2 over the block belongs to the chip, whose TopMetal2 grid must
+connect to every tap. The taps and the current through each at full load
+are given below (run r09, typical corner, extracted parasitics, testbench
+activity). The bound puts the SRAMs at the datasheet figures of Uhuru-SME
+Specification, section 9.2, and scales each measured current by the ratio
+of datasheet to measured SRAM power (2.171). It is an upper bound, because
+the grid is linear and every load current is positive. Every current here
+holds SRAM power and is an estimate.
 
-=====  ===================================
-Edge   Taps, west to east
-=====  ===================================
-north  VDD, VSS, VDD, VSS, VDD
-south  VSS, VDD, VSS, VDD, VSS
-=====  ===================================
+=====  =====  ============  =========  ============  ============
+Rail   Edge   Centre x um   Full load  1.25 x full   1.25 x bound
+                            mA         load mA       mA
+=====  =====  ============  =========  ============  ============
+VDD    north  298.44        14.68      18.35         39.83
+VSS    north  948.44        12.32      15.40         33.43
+VDD    north  1,498.44      11.43      14.29         31.02
+VSS    north  2,148.44      11.87      14.84         32.20
+VDD    north  2,698.44      14.77      18.47         40.08
+VSS    south  348.44        14.46      18.08         39.25
+VDD    south  898.44        10.76      13.45         29.19
+VSS    south  1,548.44      10.69      13.36         29.01
+VDD    south  2,098.44      11.18      13.98         30.35
+VSS    south  2,748.44      13.48      16.85         36.58
+=====  =====  ============  =========  ============  ============
+
+Each rail carries 62.82 mA at full load, 78.53 mA at 1.25 times full load
+and 170.47 mA at 1.25 times the bound.
 
 5.2 IR-Drop Share
 -----------------
 
-The block's limit is a static drop of 2% of 1.2 V (24 mV) at 1.25 times
-full-load power, measured inside the block from its taps. At the measured
-full-load power this is 1.6% (19 mV). The drop in the chip's grid up to the
-taps adds to the block's, so the chip must keep its own drop to the taps
-within what remains of its total limit after the block's 2%.
+The specification limits the static drop to 2% of 1.2 V (24 mV) at 1.25
+times full-load power. The project's IR check measures the drop inside the
+block from its taps, with every tap held at the ideal supply. The drop on
+each rail and what the worse rail leaves for the chip's grid up to the taps
+are given below (run r09).
+
+=========================  =========  =========  ===================
+Condition                  VDD drop   VSS drop   Left for the chip
+=========================  =========  =========  ===================
+full load                  5.89 mV    6.33 mV
+1.25 x full load           7.36 mV    7.91 mV    16.09 mV (1.34%)
+1.25 x bound, estimate     15.99 mV   17.16 mV   6.84 mV (0.57%)
+=========================  =========  =========  ===================
+
+At 1.25 times full load the block takes 0.66% of the 2%. Until the SRAM
+power is confirmed, the chip should plan its grid against the bound, which
+leaves it 6.84 mV. Sign-off's own static analysis of the workload gives
+0.393% on VDD and 0.457% on VSS at full load, against its limit of 1.6%
+(run r09).
 
 5.3 Power Figures
 -----------------
 
-The power budgets and the figures measured on the routed block (run r06,
-typical corner, extracted parasitics, testbench activity) are given below.
+The power budgets and the figures measured on the routed block are given
+below (run r09, typical corner, extracted parasitics, testbench activity).
 Full load is a top-level search with the bound off and every engine busy.
-The SRAM figures rest on typical power data alone and are estimates.
+The SRAM figures rest on the kit's typical Liberty alone and are estimates,
+as is the bound, which puts the SRAMs at the datasheet figures.
 
-=============  ==========================================  ==========================
-Condition      Budget                                      Measured
-=============  ==========================================  ==========================
-full load      about 146 mW, about 100 mW in the SRAMs     75.2 mW, 45.8 mW in SRAMs
-ROI load       standard cells at most 35% of full load     2.31 mW, cells 5.1%
-idle           standard cells at most 15% of full load     0.34 mW, cells 1.1%
-=============  ==========================================  ==========================
+=============  ======================  ==================================
+Condition      Budget                  Measured
+=============  ======================  ==================================
+full load      about 146 mW, about     75.387 mW, 45.901 mW in SRAMs
+               100 mW in the SRAMs     (bound 129.129 mW, 99.642 mW in
+                                       SRAMs)
+ROI load       cells at most 35% of    2.292 mW, cells 5.0% of their
+               their full-load power   full-load power
+idle           cells at most 15% of    0.303 mW, cells 1.0% of their
+               their full-load power   full-load power
+=============  ======================  ==================================
 
-At the measured full load each rail carries 62.7 mA, and each tap between
-10.6 and 14.8 mA. The file taps.csv of the hand-off gives every tap's
-current at full load and at 1.25 times full load.
+The standard cells draw 29.487 mW at full load. No SRAM access in the
+full-load and ROI-load windows went unused. Sign-off's own power analysis
+of the full-load window gives 81.703 mW, 46.440 mW of it in the SRAMs
+(run r09).
 
-6 Hand-off Views
+6 Antennas at the Block Edge
+============================
+
+Every signal pin meets one port buffer or inverter and no other gate
+(run r09), so a chip wire that ends on a block pin charges that one gate.
+The final layout holds 34 antenna diodes (sg13g2_antennanp), each on an
+``s_axis_tdata`` input beside its port buffer, and sign-off's antenna check
+found no net or pin violation (run r09). The abstract gives the block's
+side of every pin in the terms that the chip's router checks:
+
+* ANTENNAGATEAREA on every input, with the oxide model and the cumulative
+  ratios already reached inside the block,
+* ANTENNADIFFAREA on every output and on the inputs that carry a diode,
+* the partial metal, side and cut areas of the block's own wire to the pin,
+  layer by layer.
+
+The chip must run its antenna check on every net to a block pin with these
+figures and repair a violation on its own side of the pin, with a diode or
+a jump to a higher layer near the pin.
+
+7 Hand-off Views
 ================
+
+7.1 Files
+---------
 
 The views of the routed block are built by ``make handoff`` in
 build/handoff/ and checked before a manifest is written. They are taken
@@ -184,20 +374,70 @@ uhuru_sme_slow.lib,    timing model of the block as one cell at 1.08 V
 _typ.lib, _fast.lib    125 C, 1.20 V 25 C and 1.32 V -40 C
 uhuru_sme_slow.spef,   parasitics of each corner
 _typ.spef, _fast.spef
-uhuru_sme.v            netlist
+uhuru_sme.v            netlist, with the antenna diodes
 sdc/                   constraints of the func, mbist and shift modes
-power.csv              power at idle, ROI load and full load
-taps.csv               current at each supply tap
+power.csv              power at idle, ROI load, full load and the bound,
+                       drop at 1.25 times full load and the bound
+taps.csv               current at each supply tap at full load, 1.25 times
+                       full load and 1.25 times the bound
 MANIFEST               SHA-256 of every file and the commit
 =====================  =====================================================
+
+7.2 Timing Models
+-----------------
 
 Each timing model is written in a session with only its own corner's
 libraries loaded, from that corner's parasitics with propagated clocks. The
 constraints are a copy of the functional constraints without driving cells,
 because a driving cell on ``clk`` would be counted into every arc. No case
-analysis is applied, so the models also cover scan and BIST paths. The
-models include the block's 5% on-chip-variation derate and must not be
+analysis is applied. The models cover the three modes as follows.
+
+=====  ==========  ========================================================
+Mode   Covered     Note
+=====  ==========  ========================================================
+func   yes         checked against the flat block at every corner
+mbist  yes         differs from func only in the BIST select, which the
+                   models leave free. It was not compared.
+shift  paths only  the scan paths are in the arcs, but the 40 ns clock and
+                   the 16 ns port budgets are not, so a top that times scan
+                   shift must apply the shift constraints
+=====  ==========  ========================================================
+
+The models include the block's 5% on-chip-variation derate and must not be
 derated again at the top. Exceptions with -through or -to are left out,
-which can only make the models tighter. Their input hold times count from
-the ``clk`` port and include the block's clock insertion delay. The slow and
-fast parasitics scale the nominal extraction's capacitance by 1.12 and 0.88.
+which can only make the models tighter. Their input hold times and
+clock-to-output arcs count from the ``clk`` port and include the block's
+clock insertion delay. The setup tables of ``rst_n`` and ``trst_n`` are set to
+the block's own bound on them, measured at ideal slews and without clock
+latency. The slow and fast parasitics scale the nominal extraction's
+capacitance by 1.12 and 0.88.
+
+8 Not Run and Estimates
+=======================
+
+The points below were not run, or rest on an estimate.
+
+* SRAM power rests on the kit's typical Liberty alone, so every figure that
+  holds it (power, drop and tap currents) is an estimate. The bound with
+  the datasheet figures is an estimate too, and the specification gives
+  datasheet figures for full load only, so idle and ROI load have no bound.
+* Power comes from testbench runs without cell delays, so glitch power is
+  left out. The drop is static, with ideal supplies at the taps. No dynamic
+  drop was analyzed.
+* Input hold in section 2.3 was read per endpoint, so a path from a port
+  that ends at a register whose worst hold path starts elsewhere is not in
+  the table.
+* The mode shift was not searched for clock-domain crossings, and the
+  crossings at ``rst_n`` and ``trst_n`` rest on their written reasons alone.
+  Scan capture is not simulated, and no testbench checks that ``rst_n`` is
+  held high in shift.
+* Equivalence was proved with ``scan_en`` at 0 and without the scan
+  outputs. Sign-off's comparison with the RTL rests on 20,000 random cycles
+  for 1,534 of its 23,814 compare points.
+* The fast corner pairs the cells at -40 C with the SRAM views at -55 C, the
+  nearest that the PDK provides.
+* Sign-off's DRC ran the kit's main deck alone and did not check density.
+  DRC and LVS take the SRAM macros as the kit's black boxes.
+* The hand-off views of this layout were not read for these notes. The
+  model comparison covers func alone, at the sign-off drivers and loads, and
+  does not compare the insertion delay that the models give.
