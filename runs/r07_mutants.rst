@@ -59,7 +59,7 @@ run: the model banks' group gates tied open in a copy of model_store.sv
 (6.3), BIST enables raised with the select and a select dropped with the
 last enable in copies of mbist.sv without its own assertions (7.2, after
 and before), A_CLK forced high at idle, and A_MEN forced high during BIST
-(7.2, owner). The copies and logs are in build/tbwork/scratch.
+(7.2, owner). The broken copies were made in a scratch folder and not kept.
 
 The figures below are from the command
 
