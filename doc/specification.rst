@@ -931,9 +931,10 @@ workload      sustained search on balanced 64-point poses with the bound off,
 idle          clock running after a load with no traffic, gives the idle activity
 roi_load      one ROI beat every cycle with the engines waiting, gives the ROI
               load activity
-bound         bound on, results equal to the bound-off reference, an assertion
-              that no SRAM enable is driven for a stopped job or an unused word,
-              directed cases ``block_order`` and ``start_drop``
+bound         bound on, results equal to the bound-off reference, directed
+              cases ``block_order`` and ``start_drop``. No assertion checks
+              the SRAM enables of a stopped job, which the bench cannot see;
+              unused reads are counted by the power check (section 10.4)
 refine        parts at pose 0, at the last rotation and scale and at the ROI
               corners, directed cases ``largest_pose`` and ``many_candidates``
               (more passing jobs than candidate entries)
