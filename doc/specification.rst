@@ -496,7 +496,8 @@ set_disable_timing, and sign-off finds no timing loop that would need one.
 
 The table below gives every exception in each mode. For a path exception
 the mode columns give the endpoints that it covers, as counted by the
-sign-off timing run of commit ddab45c at the slow corner, 2,052 in all. For
+sign-off timing run of commit ddab45c at the slow corner, 2,052 in all. The
+sign-off run r09 of the final layout counted the same for every line. For
 case analysis they give the value held, or free where the mode leaves the
 pin alone. The func case analysis is applied in sign-off only, so that the
 layout flow repairs scan and BIST paths against the same file. The runs
