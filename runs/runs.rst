@@ -20,11 +20,19 @@ r03    2890d42     global placement     +0.154    0.000     --      --        --
 r04    d13b41c     mutants, coverage    --        --        --      --        --     --
 r05    1f60b18     sign-off, no DRC     +0.350    0.000     +0.001  4 edges   0      784,193 um2
 r06    b7be37e     sign-off, whole      +0.350    0.000     +0.001  4 edges   0      784,193 um2
+r07    09cb38c     mutants, coverage    --        --        --      --        --     --
+r08    c2e847c     hand-off views       --        --        --      --        --     --
+r09    26f2be7     sign-off, whole      +1.211    0.000     +0.100  0         0      792,693 um2
+r10    26f2be7     extra DRC rules      --        --        --      --        0      --
+r11    7606ab5     release, clean       +1.211    0.000     +0.100  0         0      792,693 um2
 =====  ==========  ===================  ========  ========  ======  ========  =====  ===========
 
 The records are r01_first_synthesis.rst, r02_bench_integration.rst,
-r03_placed_trial.rst, r04_mutants.rst, r05_first_full_pass.rst and
-r06_signoff.rst. From r05 on, slack is sign-off's, with extracted
-parasitics and propagated clocks; overflow is the global router's, and DRC
-is the router's count after detailed routing. The sign-off figures of r06
-are recorded in signoff.csv by the command's --record option.
+r03_placed_trial.rst, r04_mutants.rst, r05_first_full_pass.rst,
+r06_signoff.rst, r07_mutants.rst, r08_handoff.rst, r09_closure.rst,
+r10_extra_drc.rst and r11_release.rst. From r05 on, slack is sign-off's,
+with extracted parasitics and propagated clocks. Overflow is the global
+router's, and DRC is the router's count after detailed routing, or for r10
+the markers of the seven of the kit's nine extra-rule decks that finished.
+The sign-off figures of the closure run of r11 are recorded in signoff.csv
+by the command's --record option.
