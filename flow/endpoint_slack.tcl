@@ -28,8 +28,8 @@ if { $::env(SLACK_METHOD) eq "stock" } {
 set endpoints [open $::env(SLACK_ENDPOINTS)]
 set out [open $::env(SLACK_OUT) w]
 foreach line [split [string trim [read $endpoints]] \n] {
-  lassign [split $line \t] check name
-  if { $check eq "setup" } { set side max; set corner slow } else { set side min; set corner fast }
+  lassign [split $line \t] check corner name
+  if { $check eq "setup" } { set side max } else { set side min }
   set pin [get_pins -quiet $name]
   if { $pin eq {} } { set pin [get_ports -quiet $name] }
   set slack none
@@ -37,7 +37,7 @@ foreach line [split [string trim [read $endpoints]] \n] {
     set found [find_timing_paths -to $pin -path_delay $side -corner $corner]
     if { [llength $found] > 0 } { set slack [sta::format_time [[lindex $found 0] slack] 4] }
   }
-  puts $out "$check\t$name\t$slack"
+  puts $out "$check\t$corner\t$name\t$slack"
 }
 close $out
 close $endpoints

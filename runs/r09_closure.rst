@@ -79,30 +79,36 @@ inserted 374 hold buffers and routed 855 nets again::
 =============
 
 make correlation times the flow's final database at the endpoints of
-sign-off's reported paths in the func mode: the 20 setup paths at the slow
-corner (five in each path group) and the 15 hold paths at the fast corner
+sign-off's reported paths in the func mode: at each of the slow and fast
+corners the 20 setup paths (five in each path group) and the 15 hold paths
 (three groups). "stock" reads the parasitics as the stock final report
-does, "corners" as the flow now does. Both read the same layout as sign-off
-run r09 below. A positive difference is slack that the flow reads better
-than sign-off.
+does, "corners" as the flow now does. Both read the same layout as
+sign-off. The slow-setup and fast-hold rows were first made against this
+run's sign-off, and all four rows below against the release run's sign-off
+of the same layout (r11), with equal figures where they overlap. A
+positive difference is slack that the flow reads better than sign-off.
 
-=====  ============  ===========================  ===========================
-Check  Endpoints     stock, mean and range (ns)   corners, mean and range (ns)
-=====  ============  ===========================  ===========================
-setup  20 at slow    +0.047, -0.038 to +0.116     -0.023, -0.100 to -0.003
-hold   15 at fast    +0.010, -0.002 to +0.021     +0.001, -0.005 to +0.004
-=====  ============  ===========================  ===========================
+======  ======  ===========================  ===========================
+Check   Corner  stock, mean and range (ns)   corners, mean and range (ns)
+======  ======  ===========================  ===========================
+setup   slow    +0.047, -0.038 to +0.116     -0.023, -0.100 to -0.003
+hold    fast    +0.010, -0.002 to +0.021     +0.001, -0.005 to +0.004
+setup   fast    -0.025, -0.051 to +0.003     -0.007, -0.021 to +0.001
+hold    slow    -0.007, -0.025 to +0.025     -0.001, -0.025 to +0.012
+======  ======  ===========================  ===========================
 
 Some rows of build/flow/correlation/table.txt::
 
-   check  group            sign-off     stock     diff   corners     diff  endpoint
-   setup  clk                 1.211     1.327   +0.116     1.112   -0.100  u_clock_reset.u_ingest_gate.u_cell/GATE
-   setup  clk                 1.273     1.269   -0.004     1.269   -0.004  u_search_core.u_model_store.g_bank[2].captured[35]$_DFF_P_/D
-   hold   clk                 0.108     0.128   +0.020     0.111   +0.003  u_search_core.u_pyramid_store.g_bank[3].u_sram.u_macro/A_DIN[49]
-   hold   clk                 0.108     0.129   +0.021     0.106   -0.002  u_search_core.u_model_store.g_bank[3].u_sram.u_macro/A_DIN[8]
+   check  corner  group            sign-off     stock     diff   corners     diff  endpoint
+   setup  slow    clk                 1.211     1.327   +0.116     1.112   -0.100  u_clock_reset.u_ingest_gate.u_cell/GATE
+   setup  slow    clk                 1.273     1.269   -0.004     1.269   -0.004  u_search_core.u_model_store.g_bank[2].captured[35]$_DFF_P_/D
+   hold   fast    clk                 0.108     0.128   +0.020     0.111   +0.003  u_search_core.u_pyramid_store.g_bank[3].u_sram.u_macro/A_DIN[49]
+   hold   fast    clk                 0.108     0.129   +0.021     0.106   -0.002  u_search_core.u_model_store.g_bank[3].u_sram.u_macro/A_DIN[8]
 
-The flow now reads setup a little worse than sign-off everywhere and hold
-within 5 ps, where it read both better before. On the r06 layout the stock
+At the corners that bind, the flow now reads setup a little worse than
+sign-off everywhere and hold within 5 ps, where it read both better before.
+At the slow corner hold moves by up to 25 ps either way with both methods,
+with at least 0.28 ns in hand there. On the r06 layout the stock
 worst slacks were 0.43 ns (setup) and 0.02 ns (hold) better than sign-off's.
 
 4 Sign-off of Run 4
@@ -147,5 +153,5 @@ data inputs follow at +0.108 ns.
 
 The kit's extra DRC rules were started on this GDS in a run of their own
 (r10). The comparison covers the func mode's reported paths only, because
-sign-off reports five paths a group; the mbist and shift modes were not
+sign-off reports five paths a group. The mbist and shift modes were not
 compared endpoint by endpoint.

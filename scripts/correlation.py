@@ -5,8 +5,8 @@
 
 """Usage:
   correlation.py endpoints SIGNOFF_RUN OUT.tsv
-      the endpoints of sign-off's setup paths at the slow corner and hold
-      paths at the fast corner, in the func mode, with sign-off's slack
+      the endpoints of sign-off's setup and hold paths at the slow and fast
+      corners, in the func mode, with sign-off's slack
   correlation.py table ENDPOINTS.tsv NAME=SLACKS.tsv ...
       one row an endpoint, with each flow method's slack and its difference
 """
@@ -15,7 +15,8 @@ import re
 import sys
 from pathlib import Path
 
-CHECKS = (("setup", "slow_1p08V_125C", "setup.rpt"), ("hold", "fast_1p32V_m40C", "hold.rpt"))
+CHECKS = (("setup", "slow", "slow_1p08V_125C", "setup.rpt"), ("hold", "fast", "fast_1p32V_m40C", "hold.rpt"),
+          ("setup", "fast", "fast_1p32V_m40C", "setup.rpt"), ("hold", "slow", "slow_1p08V_125C", "hold.rpt"))
 
 
 def paths(report):
@@ -42,11 +43,11 @@ def paths(report):
 
 def endpoints(run, out):
     rows = []
-    for check, corner, name in CHECKS:
-        report = Path(run) / "timing" / "func" / corner / name
+    for check, corner, folder, name in CHECKS:
+        report = Path(run) / "timing" / "func" / folder / name
         if not report.is_file():
             sys.exit(f"missing {report}")
-        rows += [(check, pin, group, slack) for pin, group, slack in paths(report)]
+        rows += [(check, corner, pin, group, slack) for pin, group, slack in paths(report)]
     with open(out, "w") as file:
         for row in rows:
             file.write("\t".join(str(value) for value in row) + "\n")
@@ -55,10 +56,10 @@ def endpoints(run, out):
 def read_slacks(path):
     slacks = {}
     for line in Path(path).read_text().splitlines():
-        check, pin, slack = line.split("\t")
+        check, corner, pin, slack = line.split("\t")
         if slack == "none":
             sys.exit(f"{path}: no path to {pin}")
-        slacks[(check, pin)] = float(slack)
+        slacks[(check, corner, pin)] = float(slack)
     return slacks
 
 
@@ -67,24 +68,24 @@ def table(endpoint_file, methods):
     slacks = {name: read_slacks(path) for name, path in methods}
     rows = [line.split("\t") for line in Path(endpoint_file).read_text().splitlines()]
     names = [name for name, _ in methods]
-    print("check  group            sign-off  " + "  ".join(f"{name:>8}  {'diff':>7}" for name in names) + "  endpoint")
+    print("check  corner  group            sign-off  " + "  ".join(f"{name:>8}  {'diff':>7}" for name in names) + "  endpoint")
     worst = {name: {} for name in names}
-    for check, pin, group, reference in rows:
+    for check, corner, pin, group, reference in rows:
         reference = float(reference)
         cells = []
         for name in names:
-            key = (check, pin)
+            key = (check, corner, pin)
             if key not in slacks[name]:
                 sys.exit(f"{name}: no slack for {check} {pin}")
             value = slacks[name][key]
             cells.append(f"{value:8.3f}  {value - reference:+7.3f}")
-            worst[name].setdefault(check, []).append(value - reference)
-        print(f"{check:<6} {group[:15]:<15} {reference:9.3f}  " + "  ".join(cells) + f"  {pin}")
+            worst[name].setdefault(f"{check} {corner}", []).append(value - reference)
+        print(f"{check:<6} {corner:<7} {group[:15]:<15} {reference:9.3f}  " + "  ".join(cells) + f"  {pin}")
     print()
     for name in names:
         for check, differences in worst[name].items():
             mean = sum(differences) / len(differences)
-            print(f"{name:>8} {check:<5} mean difference {mean:+.3f} ns, "
+            print(f"{name:>8} {check:<10} mean difference {mean:+.3f} ns, "
                   f"range {min(differences):+.3f} to {max(differences):+.3f} ns over {len(differences)} endpoints")
 
 
