@@ -86,7 +86,7 @@ The findings, their fixes and the tests that cover them are listed below.
      - Point decode is split into PD in the spine and PA at the pyramid
        channels. The bound loop still closes in eight cycles.
      - placed timing at the slow corner, +0.154 ns (run r03), and sign-off
-       timing, +0.350 ns at the slow corner (passes, run r06)
+       timing, +1.211 ns at the slow corner (passes, release run r11)
    * - L1
      - ``rst_n`` asserts during beat 10 of a 24-beat ROI row. The front end,
        not reset, then sends beat 11, which the idle ingest takes as a header
@@ -134,7 +134,7 @@ The findings, their fixes and the tests that cover them are listed below.
        after the functional capture flops, and a one-period set_max_delay
        bounds the nets to A_BIST_EN.
      - sign-off timing in the mbist mode and BIST on the final netlist
-       (passes, run r06)
+       (passes, release run r11)
    * - B1
      - About 13 unit gates on the root need one more buffer level (0.16 ns)
        at the fanout limit of 8, and a 64-flop group spread over 763 um needs
@@ -146,7 +146,7 @@ The findings, their fixes and the tests that cover them are listed below.
        group gates sit mid-channel, and the tree is built and measured at the
        first placement.
      - the project's clock-tree script, insertion delay at every corner,
-       at most 2.645 ns (passes, run r06)
+       at most 2.546 ns (passes, release run r11)
    * - B2
      - The taps alternate, so each TopMetal1 strap is fed from one end only.
        The platform's 2.2 um straps at a 75.6 um pitch drop about 48 mV at
@@ -155,13 +155,13 @@ The findings, their fixes and the tests that cover them are listed below.
      - Strap widths are set from the drop budget, about 6% TopMetal1 cover
        for each net, with Metal5 buses along the north and south edges.
      - sign-off IR check on the full-load activity and the project's
-       current-per-tap script, TopMetal1 at 10% cover (passes, run r06)
+       current-per-tap script, TopMetal1 at 10% cover (passes, release run r11)
    * - B3
      - The 1024x64 was budgeted at 9.4 mW, but its datasheet gives
        118.1 uW/MHz typical, or 12.2 mW at 103 MHz.
      - low
      - Budget corrected, full load about 146 mW (estimate).
-     - the project's power script on the workload activity (runs, r06;
+     - the project's power script on the workload activity (runs, r11;
        the SRAM figures from typical Liberty are estimates)
    * - B4
      - At mid-height (y = 1,010 um) the stream pins fall on the side of a
