@@ -39,6 +39,8 @@ extra, front end            seal ring, implants, wells, devices,    running     
 ==========================  ======================================  ==========  =======
 
 Seven of the nine decks finished without a marker. The extra front-end
-deck and the latch-up deck of LU.c and LU.c1 had not finished at 14:58,
-after 154 minutes each, and have given no result. They are open: the
-release carries the main deck's clean result and these seven.
+deck and the latch-up deck of LU.c and LU.c1 had not finished at 16:13,
+after 229 minutes each on one core, and gave no result before the run had
+to stop. They are open. A later run should start them first, alone, with
+the patience raised further. The release rests on the main deck's clean
+result in the release run and on these seven decks.
