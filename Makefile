@@ -311,6 +311,15 @@ correlation: $(FINAL_DEF)
 	python3 scripts/correlation.py table $(CORRELATION)/endpoints.tsv \
 	  stock=$(CORRELATION)/stock.tsv corners=$(CORRELATION)/corners.tsv | tee $(CORRELATION)/table.txt
 
+# Compares the final GDS with another stream of the same layout, such as
+# a release run's, record by record with the writer's date stamps left out.
+REFERENCE_GDS ?=
+
+.PHONY: compare-gds
+compare-gds: $(FINAL_DEF)
+	@test -n "$(REFERENCE_GDS)" || { echo "FAIL compare-gds: REFERENCE_GDS is not set"; exit 1; }
+	python3 scripts/gds_compare.py $(FINAL)/$(TOP).gds $(REFERENCE_GDS)
+
 # ----------------------------------------------------------------------------
 #  Clean
 # ----------------------------------------------------------------------------
