@@ -7,7 +7,7 @@
 include  = "signoff/uhuru_sme.limits.toml"
 design   = "design.json"
 name     = "uhuru_sme-decks"
-patience = 6
+patience = 12
 
 [files]
 synth = "build/flow/synth/uhuru_sme.v"
