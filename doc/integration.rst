@@ -331,6 +331,22 @@ full-load and ROI-load windows went unused. Sign-off's own power analysis
 of the full-load window gives 81.703 mW, 46.440 mW of it in the SRAMs
 (run r09).
 
+5.4 Fill and Density
+--------------------
+
+The block holds no metal, Activ or GatPoly fill, and the abstract blocks
+Metal1 to TopMetal1 over the whole outline, so the chip's fill cannot
+reach inside it. The kit's density deck was run on the final GDS outside
+sign-off (run r10). The block's densities are below the kit's global
+minima on Activ (26.2% against 35%), Metal1 to Metal5 (16.5 to 23.6%
+against 35%), TopMetal1 (20.5% against 25%) and TopMetal2 (0.15% against
+25%), and the deck gives 129 markers of its 800 x 800 um window minimum of
+25% (127 on Metal1 to Metal5, 2 on Activ). GatPoly (18.5%, minimum 15%),
+the maximum densities and the slit rules pass. The block's fill, inside
+its outline on every layer but TopMetal2, is still to be added and
+checked before the chip's tape-out. TopMetal2 over the block is the chip's
+to fill.
+
 6 Antennas at the Block Edge
 ============================
 
@@ -436,7 +452,9 @@ The points below were not run, or rest on an estimate.
   for 1,534 of its 23,814 compare points.
 * The fast corner pairs the cells at -40 C with the SRAM views at -55 C, the
   nearest that the PDK provides.
-* Sign-off's DRC ran the kit's main deck alone and did not check density.
+* Sign-off's release run checks the kit's main deck alone. The extra rules
+  ran on the same GDS in run r10. Density was not checked by sign-off; the
+  kit's density deck, run outside it, fails without fill (section 5.4).
   DRC and LVS take the SRAM macros as the kit's black boxes.
 * The hand-off views of this layout were not read for these notes. The
   model comparison covers func alone, at the sign-off drivers and loads, and
