@@ -7,40 +7,79 @@ r10 Extra DRC Rules
 ============================
 
 The release configuration runs the kit's main DRC deck alone, as a release
-of a block over 10,000 cells does. The extra rules were run once on the
-final GDS with signoff/uhuru_sme_decks.toml, which sets extra_rules and a
-patience of 6, by::
+of a block over 10,000 cells does. The extra rules run on the final GDS
+with signoff/uhuru_sme_decks.toml, which sets extra_rules, by::
 
-   signoff run signoff/uhuru_sme_decks.toml --only drc --out build/signoff/decks1
+   signoff run signoff/uhuru_sme_decks.toml --only drc --out build/signoff/decksN
 
-The GDS was that of run r09 at commit 26f2be7. Its DEF equals the release
-run's byte for byte, and its GDS equals the release run's in every record
-but the date stamps, so the result holds for release 1.0. The first try of
-this run stopped after 11 s because the configuration named no SRAM
-macros, and was not counted.
+The command splits the extra rules into six decks, each on one core in
+flat mode, and runs the main deck's three parts beside them.
 
-The command splits the extra rules into six decks, each on one core, and
-runs the main deck beside them. The table gives each deck with the time
-that it finished and its markers.
+1 First Run, Patience 6
+=======================
+
+The first run used the GDS of run r09 at commit 26f2be7, with a patience
+of 6. Seven of the nine decks finished without a marker (main front end,
+wells and back end; extra back end; latch-up LU.a, LU.d and LU.d1). The
+extra front-end deck and the latch-up deck of LU.c and LU.c1 had not
+finished after 229 minutes each on one core when the run had to stop, and
+gave no result. A try before it stopped after 11 s because the
+configuration named no SRAM macros, and was not counted.
+
+2 Second Run, Patience 12
+=========================
+
+The second run (decks2, started at 16:21) read the final GDS of the main
+build at commit 4388f00, with the patience raised to 12. ``make
+compare-gds`` found that GDS equal to the GDS of the release run (r11) and
+of the clean-checkout run (r12) in all 10,686,308 records but the 295 date
+records, and the final DEF of all three is the same byte for byte, so the
+result holds for the release layout. The decks began at 16:38, four at a
+time. The table gives each deck with the time that it finished and its
+markers.
 
 ==========================  ======================================  ==========  =======
 Deck                        Rules                                   Finished    Markers
 ==========================  ======================================  ==========  =======
-main, front end             the release run's deck                  13:33       0
-main, wells                 the release run's deck                  13:36       0
-main, back end              the release run's deck                  13:44       0
-extra, latch-up LU.a        LU.a                                    12:56       0
-extra, latch-up LU.d        LU.d                                    13:03       0
-extra, latch-up LU.d1       LU.d1                                   13:19       0
-extra, back end             slots, fill and metal rules, 90 rules   13:15       0
+extra, latch-up LU.d        LU.d                                    17:08       0
+extra, latch-up LU.a        LU.a                                    17:17       0
+extra, back end             metal, via, fill-shape and slot rules,  17:32       0
+                            88 rules
+extra, latch-up LU.d1       LU.d1                                   17:34       0
+main, front end             the release run's deck                  17:55       0
+main, wells                 the release run's deck                  18:01       0
+main, back end              the release run's deck                  18:34       0
 extra, latch-up LU.c        LU.c, LU.c1                             running     --
-extra, front end            seal ring, implants, wells, devices,    running     --
-                            pads, 181 rules
+extra, front end            wells, implants, Activ, GatPoly,        running     --
+                            contacts, devices, pads and seal ring,
+                            179 rules
 ==========================  ======================================  ==========  =======
 
-Seven of the nine decks finished without a marker. The extra front-end
-deck and the latch-up deck of LU.c and LU.c1 had not finished at 16:13,
-after 229 minutes each on one core, and gave no result before the run had
-to stop. They are open. A later run should start them first, alone, with
-the patience raised further. The release rests on the main deck's clean
-result in the release run and on these seven decks.
+3 Density, Outside Sign-off
+===========================
+
+Density is not part of these decks. The kit's density deck
+(rule_decks/density.drc of its KLayout DRC) was run directly on the same
+final GDS, in deep mode on two threads, from 16:36 to 18:01, to learn what
+the chip's integration must provide. This is a reading, not sign-off. The
+block holds no fill, and the deck reported:
+
+==========  ==========  ==============  =============================
+Layer       Density     Global minimum  Window markers (800 x 800 um,
+                                        minimum 25%)
+==========  ==========  ==============  =============================
+Activ       26.24%      35%             2 (AFil.g2)
+GatPoly     18.46%      15%             --
+Metal1      23.60%      35%             15
+Metal2      16.52%      35%             33
+Metal3      18.94%      35%             24
+Metal4      20.99%      35%             20
+Metal5      17.71%      35%             35
+TopMetal1   20.45%      25%             --
+TopMetal2   0.15%       25%             --
+==========  ==========  ==============  =============================
+
+Every global minimum but GatPoly's is missed. No maximum-density or slit
+rule gave a marker. The abstract blocks Metal1 to TopMetal1 over the
+block, so this fill must be drawn inside the block; it is not in release
+1.0 and is listed in the integration notes, section 5.4.
