@@ -411,9 +411,13 @@ analysis is applied. The models cover the three modes as follows.
 =====  ==========  ========================================================
 Mode   Covered     Note
 =====  ==========  ========================================================
-func   yes         checked against the flat block at every corner
+func   yes         checked against the flat block at every corner, both
+                   under the models' constraints (test pins and BIST
+                   select free)
 mbist  yes         differs from func only in the BIST select, which the
-                   models leave free. It was not compared.
+                   models and that comparison leave free, so each port's
+                   worst path over both modes was compared. The mbist
+                   case analysis alone was not compared.
 shift  paths only  the scan paths are in the arcs, but the 40 ns clock and
                    the 16 ns port budgets are not, so a top that times scan
                    shift must apply the shift constraints
@@ -457,5 +461,7 @@ The points below were not run, or rest on an estimate.
   kit's density deck, run outside it, fails without fill (section 5.4).
   DRC and LVS take the SRAM macros as the kit's black boxes.
 * The hand-off views of this layout were not read for these notes. The
-  model comparison covers func alone, at the sign-off drivers and loads, and
+  model comparison times the models and the flat block under the models'
+  own constraints, with the test pins and BIST select free, and not under
+  each mode's case analysis. It uses the sign-off drivers and loads and
   does not compare the insertion delay that the models give.
