@@ -56,15 +56,15 @@ extra, front end            wells, implants, Activ, GatPoly,        not by      
                             179 rules
 ==========================  ======================================  ==========  =======
 
-Seven of the nine decks finished without a marker, as in the first run.
-The extra front-end deck and the latch-up deck of LU.c and LU.c1 were
-still running at 21:56, after 318 minutes each on one core, and had written
-no result when the run had to stop; their logs are written only at the
-end. A debugger's stack of each at that time showed the LU.c deck in a
-flat compound region operation and the front-end deck in a flat
+Seven of the nine decks finished without a marker, as in the first run. The
+extra front-end deck and the latch-up deck of LU.c and LU.c1 were still
+running at 21:56, after 318 minutes each on one core, and had written no
+result when the run had to stop; their logs are written only at the end. A
+debugger's stack of each, taken in the run's last hour, showed the LU.c
+deck in a flat compound region operation and the front-end deck in a flat
 polygon-to-polygon spacing check. Both decks thus need more than 318
-minutes on this layout, which no run has yet given them. They are open:
-no marker of theirs is known, and no clean result is claimed. A run of the
+minutes on this layout, which no run has yet given them. They are open: no
+marker of theirs is known, and no clean result is claimed. A run of the
 kit's whole deck with its extra rules in deep mode on four threads, made
 outside sign-off on the same GDS from 16:22 as an early look, had not
 finished by 21:56 either.
