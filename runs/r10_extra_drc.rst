@@ -97,3 +97,45 @@ Every global minimum but GatPoly's is missed. No maximum-density or slit
 rule gave a marker. The abstract blocks Metal1 to TopMetal1 over the
 block, so this fill must be drawn inside the block; it is not in release
 1.0 and is listed in the integration notes, section 5.4.
+
+4 Merged Activ of the Rows, Outside Sign-off
+============================================
+
+The extra decks run flat: every layer is one merged region of the whole
+die. ``scripts/activ_rows.py`` reads how large the merged Activ is; it was
+run on the final GDS of the main build (commit 766a721, equal to the
+release GDS but for its date records) on 2026-12-20 and took 6.8 minutes::
+
+   $PYTHON_EXE scripts/activ_rows.py build/flow/final/uhuru_sme.gds
+
+   shapes before merging 27676665, polygons after 1001358
+   polygons at least 1000 um long: 476
+   their length: 1296.00 to 2885.76 um
+   their vertices: 2904372 in all, most 24052, median 3652
+
+The kit's cells and filler cells carry their ties as Activ strips along
+the rails, and shapes of the cells (among them an Activ shape of each
+filler cell) touch those strips. So each rail's ties merge into one
+polygon as long as the row, 2,885.76 um at most, with a tooth for each
+shape that touches it. The layout holds 476 such polygons, with up to
+24,052 vertices. Both unfinished decks use Activ and its ties: the
+latch-up rules LU.c and LU.c1 measure how far an abutted tie reaches
+beyond its contacts, and the front-end deck holds the Activ, tie and
+implant rules. The debugger's stacks of section 2 showed them in flat
+region operations. In the third run (section 5), a stack of the LU.c deck
+taken at 22:42 showed it selecting the shapes that touch others (a
+not-outside selection), inserting whole polygons into a sorted set and
+comparing them vertex by vertex; the front-end deck was in a flat
+polygon-to-polygon spacing check again. That these row-long polygons make
+the two decks slow is reasoning from those stacks and this reading; no run
+has timed one rule on its own. The rows are the kit's standard cells and
+fillers, placed and abutted as the flow places them; the outline is held
+by the locked die-area goal.
+
+5 Third Run, Patience 12
+========================
+
+The third run (decks3) read the same final GDS, with the same
+configuration, and was started at 22:04, alone but for the reading of
+section 4. Its decks began at 22:21, the front-end and LU.c decks among
+the first four. Its result is not yet in.
