@@ -320,6 +320,21 @@ compare-gds: $(FINAL_DEF)
 	@test -n "$(REFERENCE_GDS)" || { echo "FAIL compare-gds: REFERENCE_GDS is not set"; exit 1; }
 	python3 scripts/gds_compare.py $(FINAL)/$(TOP).gds $(REFERENCE_GDS)
 
+# The kit's extra DRC rules, run on tiles of the final GDS by its own deck
+# (scripts/drc_tiles.py). It stands in for the two extra decks that the
+# sign-off command has not finished on the whole die (runs/r10). It reads
+# the final GDS as it is and builds nothing; jobs are pinned.
+KIT_DRC_DECKS ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+KLAYOUT_PYTHON ?= $(PYTHON_EXE)
+DRC_TILE_JOBS ?= 8
+
+.PHONY: drc-tiles
+drc-tiles:
+	@test -n "$(KLAYOUT_PYTHON)" || { echo "FAIL drc-tiles: no Python with klayout (PYTHON_EXE)"; exit 1; }
+	$(KLAYOUT_PYTHON) scripts/drc_tiles.py --gds $(FINAL)/$(TOP).gds --top $(TOP) \
+	  --deck $(KIT_DRC_DECKS)/sg13g2_maximal.drc --out $(BUILD)/drc_tiles \
+	  --leave-out RM_IHPSG13 --tile 400 --border 30 --jobs $(DRC_TILE_JOBS)
+
 # ----------------------------------------------------------------------------
 #  Clean
 # ----------------------------------------------------------------------------
