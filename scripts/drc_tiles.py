@@ -176,6 +176,10 @@ def main():
                         help="run only this tile (tXX_YY); the result is then partial")
     args = parser.parse_args()
 
+    # The deck takes a relative report path as relative to its input's
+    # folder, so every path handed to it is absolute.
+    args.out = os.path.abspath(args.out)
+    args.deck = os.path.abspath(args.deck)
     summary_path = os.path.join(args.out, "summary.txt")
     tile_dir = os.path.join(args.out, "tiles")
     os.makedirs(tile_dir, exist_ok=True)
