@@ -92,9 +92,11 @@ def write_tiles(args, tile_dir):
             path = os.path.join(tile_dir, name + ".gds")
             options = kdb.SaveLayoutOptions()
             options.select_cell(index)
+            # No date records, so that an unchanged tile keeps its digest
+            options.gds2_write_timestamps = False
             layout.write(path, options)
             shapes = sum(1 for _ in cell.begin_shapes_rec(layout.layer(1, 0)))
-            tiles.append((name, interior, path, shapes))
+            tiles.append((name, interior, clip, path, shapes))
             layout.prune_cell(index, -1)
     return tiles, left_out, (columns, rows), die
 
@@ -132,11 +134,12 @@ def run_tile(args, name, path):
     return name, "ran", seconds
 
 
-def markers(report, interior):
-    """Return ({(rule, box)} touching the interior, count left in the border)."""
+def markers(report, interior, clip):
+    """Return ({(rule, box)} touching the interior, [(rule, distance from
+    the clip's outer edge in um)] of the markers left in the border)."""
     database = krdb.ReportDatabase("")
     database.load(report)
-    inside, border = set(), 0
+    inside, border = set(), []
     for item in database.each_item():
         rule = database.category_by_id(item.category_id()).name()
         box = kdb.DBox()
@@ -156,7 +159,8 @@ def markers(report, interior):
         if box.overlaps(interior) or box.touches(interior):
             inside.add((rule, str(box)))
         else:
-            border += 1
+            border.append((rule, min(box.left - clip.left, clip.right - box.right,
+                                     box.bottom - clip.bottom, clip.top - box.top)))
     return inside, border
 
 
@@ -199,7 +203,7 @@ def main():
     results = {}
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
         jobs = [pool.submit(run_tile, args, name, path)
-                for name, _, path, shapes in tiles]
+                for name, _, _, path, shapes in tiles]
         for job in concurrent.futures.as_completed(jobs):
             name, status, seconds = job.result()
             results[name] = (status, seconds)
@@ -209,16 +213,18 @@ def main():
 
     found = set()
     per_tile = {}
-    for name, interior, path, shapes in tiles:
+    borders = []
+    for name, interior, clip, path, shapes in tiles:
         if name in [f.split(":")[0] for f in failures]:
             continue
         try:
-            inside, border = markers(path[:-4] + ".lyrdb", interior)
+            inside, border = markers(path[:-4] + ".lyrdb", interior, clip)
         except Exception as error:  # an unreadable report fails the check
             failures.append("%s: report not read (%s)" % (name, error))
             continue
-        per_tile[name] = (len(inside), border)
+        per_tile[name] = (len(inside), len(border))
         found |= inside
+        borders += border
 
     rules = collections.Counter(rule for rule, _ in found)
     lines = [
@@ -232,12 +238,18 @@ def main():
         "",
         "tile      Activ shapes  status  seconds  markers inside  left in border",
     ]
-    for name, interior, path, shapes in tiles:
+    for name, interior, clip, path, shapes in tiles:
         status, seconds = results.get(name, ("not run", 0.0))
         inside, border = per_tile.get(name, ("-", "-"))
         lines.append("%-8s  %12d  %-6s  %7.0f  %14s  %14s"
                      % (name, shapes, status, seconds, inside, border))
     lines.append("")
+    # The markers left in the borders should be the clip's cut ends; their
+    # largest distance from the cut is printed to show it.
+    border_rules = collections.Counter(rule for rule, _ in borders)
+    lines.append("markers left in the borders: %d, at most %.3f um from the cut"
+                 % (len(borders), max((d for _, d in borders), default=0.0)))
+    lines.append("  most: " + ", ".join("%s %d" % item for item in border_rules.most_common(8)))
     lines.append("markers inside the tiles' interiors: %d" % len(found))
     for rule, count in sorted(rules.items()):
         lines.append("  %s %d" % (rule, count))
