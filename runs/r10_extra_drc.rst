@@ -139,3 +139,71 @@ The third run (decks3) read the same final GDS, with the same
 configuration, and was started at 22:04, alone but for the reading of
 section 4. Its decks began at 22:21, the front-end and LU.c decks among
 the first four. Its result is not yet in.
+
+6 The Extra Rules on Tiles, Own Check
+=====================================
+
+``make drc-tiles`` (scripts/drc_tiles.py) runs the kit's own extra-rule
+deck (rule_decks/sg13g2_maximal.drc of its KLayout DRC, unchanged, flat
+mode, one thread) on tiles of the final GDS instead of the whole die. It
+is the project's own check and stands in for the two decks that sign-off
+has not finished; it is not sign-off.
+
+How it works: the die is cut into 8 x 6 tiles of 400 um. Each tile is
+clipped with a border of 30 um all round its interior, with the kit's 14
+SRAM instances left out, as sign-off takes the kit's macros as black
+boxes. The clip cuts every shape at the border's outer edge, and the deck
+marks those cut ends, so a marker counts only when its box touches the
+tile's interior. The interiors cover the die, so a marker that lies in one
+tile's border is judged in its neighbour's interior, with 30 um of context
+all round. This holds for every rule that reaches less than 30 um. The
+deck's rules that reach 30 um or more are the pad, LBE and MIM rules and
+the metal slit rule Slt.c. The layout holds no pad, LBE or MIM shapes, and
+Slt.c is a back-end rule, which sign-off's extra back-end deck ran to its
+end without a marker. A tile counts only when its run exited with 0, its
+log holds the deck's closing line and its report reads. Any marker, or
+any tile that falls short of that, fails the check.
+
+Seen to fail: on a copy of the final GDS with one 0.1 x 0.1 um Activ
+square added at (200, 600) um, the run of tile t00_01 alone failed with
+one marker (Act.d), at commits 7fcbf13 and 712c9f1. The first whole run
+failed too, in every tile, with 'no report': the deck takes a relative
+report path as relative to its input's folder, so the script now hands it
+absolute paths (commit a75ecb6). The second whole run passed (0 markers,
+46 minutes); the run below repeats it with the distance of the border
+markers from the cut added to the summary.
+
+Run, on 2026-12-21 at commit 712c9f1, on the final GDS of the main build
+(equal to the release GDS but for its date records), eight tiles at a
+time beside the third sign-off run, in 47 minutes
+(build/drc_tiles/summary.txt, excerpt):
+
+   drc_tiles: build/flow/final/uhuru_sme.gds, top cell uhuru_sme
+   deck: /opt/pdk/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/sg13g2_maximal.drc, flat mode, one thread a tile
+   die: (0,0;3032.64,2165.94) um; tiles 8 x 6 of 400 um, border 30 um; 48 run
+   macro instances left out: 14 (prefixes RM_IHPSG13)
+   clipping 43 s, whole run 2833 s
+   ...
+   tile      Activ shapes  status  seconds  markers inside  left in border
+   t03_01          135432  ran         911               0            1568
+   t04_01          140068  ran        1061               0            1493
+   t03_02          136898  ran        1202               0            2328
+   t04_02          127534  ran        1153               0            3207
+   t03_03          137430  ran         997               0            3199
+   t04_03          126814  ran         954               0            1593
+   ...
+
+   markers left in the borders: 36207, at most 0.045 um from the cut
+     most: NW.e 7181, NW.c 5533, Act.d 3596, Act.c 3546, Gat.c 3155, pSD.i 2674, pSD.c 1920, Gat.e 1459
+   markers inside the tiles' interiors: 0
+   PASS drc_tiles: 0 markers, 0 tiles failed, 48 of 48 tiles run
+
+All 48 tiles ran to the deck's end, in 7 to 1,202 seconds each; the
+slowest hold the densest logic, up to 156,340 Activ shapes. No tile has a
+marker in its interior. The 36,207 markers left in the borders all lie
+within 0.045 um of the cut, so they are the cut ends. The 0 covers every
+rule of the kit's extra deck, and so also the rules of the seven decks
+that sign-off finished; it is counted here only for the extra front-end
+deck and for LU.c and LU.c1, which sign-off did not finish. The rule
+names that those two decks of the third run output (179 and 2) are all
+among the 272 rule names of the kit's extra deck that this run used.
