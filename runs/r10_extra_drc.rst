@@ -136,9 +136,41 @@ by the locked die-area goal.
 ========================
 
 The third run (decks3) read the same final GDS, with the same
-configuration, and was started at 22:04, alone but for the reading of
-section 4. Its decks began at 22:21, the front-end and LU.c decks among
-the first four. Its result is not yet in.
+configuration, and was started at 22:04 on 2026-12-20, alone but for the
+reading of section 4; from 22:47 the tile runs of section 6 ran beside it
+on eight other cores. Its decks began at 22:21, the front-end and LU.c
+decks among the first four.
+
+==========================  ======================================  ==========  =======
+Deck                        Rules                                   Finished    Markers
+==========================  ======================================  ==========  =======
+extra, latch-up LU.d        LU.d                                    22:51       0
+extra, latch-up LU.a        LU.a                                    22:58       0
+extra, back end             metal, via, fill-shape and slot rules,  23:16       0
+                            88 rules
+extra, latch-up LU.d1       LU.d1                                   23:22       0
+main, front end             the release run's deck                  23:39       0
+main, wells                 the release run's deck                  23:42       0
+main, back end              the release run's deck                  23:52       0
+extra, latch-up LU.c        LU.c, LU.c1                             not by      --
+                                                                    03:35
+extra, front end            wells, implants, Activ, GatPoly,        not by      --
+                            contacts, devices, pads and seal ring,  03:35
+                            179 rules
+==========================  ======================================  ==========  =======
+
+Seven of the nine decks finished without a marker, as in both earlier
+runs. The extra front-end deck and the LU.c and LU.c1 deck were still
+running at 03:35, after 314 minutes each on one core, and had written no
+result; the run was not given longer. A stack of each at 03:30 showed the
+LU.c deck in a compound region operation (a geometrical boolean inside a
+logical one) and the front-end deck in the layout database's code without
+symbols. Over three runs these two decks have not finished after 229, 318
+and 314 minutes, while in this run the other seven had all ended 91
+minutes after the decks began. The sign-off command runs them flat and on
+one core, and 'signoff help decks' names no setting for either. They are
+listed in signoff/pending as a 'tool:' item, and the project's own check
+of section 6 stands in for them.
 
 6 The Extra Rules on Tiles, Own Check
 =====================================
