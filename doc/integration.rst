@@ -457,7 +457,11 @@ The points below were not run, or rest on an estimate.
 * The fast corner pairs the cells at -40 C with the SRAM views at -55 C, the
   nearest that the PDK provides.
 * Sign-off's release run checks the kit's main deck alone. The extra rules
-  ran on the same GDS in run r10. Density was not checked by sign-off; the
+  ran on the same GDS in run r10: seven of their nine decks in sign-off,
+  without a marker, while the extra front-end deck and the LU.c and LU.c1
+  deck did not finish there. For those two the project's own check, the
+  kit's extra deck on tiles of the GDS (``make drc-tiles``), found no
+  marker; it is not sign-off. Density was not checked by sign-off; the
   kit's density deck, run outside it, fails without fill (section 5.4).
   DRC and LVS take the SRAM macros as the kit's black boxes.
 * The hand-off views of this layout were not read for these notes. The

@@ -25,6 +25,8 @@ r08    c2e847c     hand-off views       --        --        --      --        --
 r09    26f2be7     sign-off, whole      +1.211    0.000     +0.100  0         0      792,693 um2
 r10    26f2be7     extra DRC rules      --        --        --      --        0      --
 r10    4388f00     extra DRC rules      --        --        --      --        0      --
+r10    766a721     extra DRC rules      --        --        --      --        0      --
+r10    712c9f1     extra rules, tiles   --        --        --      --        0      --
 r11    7606ab5     release, clean       +1.211    0.000     +0.100  0         0      792,693 um2
 r12    4388f00     sign-off, clean      +1.211    0.000     +0.100  0         0      792,693 um2
 =====  ==========  ===================  ========  ========  ======  ========  =====  ===========
@@ -36,5 +38,7 @@ r10_extra_drc.rst, r11_release.rst and r12_closing.rst. From r05 on, slack
 is sign-off's, with extracted parasitics and propagated clocks. Overflow is
 the global router's, and DRC is the router's count after detailed routing,
 or for r10 the markers of the seven of the kit's nine extra-rule decks that
-finished in each of its two runs. The sign-off figures of the closure run
-of r11 are recorded in signoff.csv by the command's --record option.
+finished in each of its three sign-off runs, and of the project's own run
+of the kit's extra deck on tiles (make drc-tiles). The sign-off figures of
+the closure run of r11 are recorded in signoff.csv by the command's
+--record option.
