@@ -118,5 +118,9 @@ export ECO_HOLD_MARGIN  = 0.05
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
-# Fill cells only, because the decap cells break rule M1.b
-export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+# Fill cells only, because the decap cells break rule M1.b. The placer
+# takes the widest that fits first. Each filler's Activ tab touches the
+# rail's tie strip, so that every rail's ties merge into one polygon with a
+# tooth for each filler: the wide fillers give 3.5 times fewer fillers, 2.9
+# times fewer vertices in those polygons and more Activ (runs/r10, section 7).
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
