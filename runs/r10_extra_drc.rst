@@ -152,25 +152,29 @@ extra, latch-up LU.d1       LU.d1                                   23:22       
 main, front end             the release run's deck                  23:39       0
 main, wells                 the release run's deck                  23:42       0
 main, back end              the release run's deck                  23:52       0
+extra, front end            wells, implants, Activ, GatPoly,        03:33       0
+                            contacts, devices, pads and seal ring,
+                            179 rules
 extra, latch-up LU.c        LU.c, LU.c1                             not by      --
                                                                     03:35
-extra, front end            wells, implants, Activ, GatPoly,        not by      --
-                            contacts, devices, pads and seal ring,  03:35
-                            179 rules
 ==========================  ======================================  ==========  =======
 
-Seven of the nine decks finished without a marker, as in both earlier
-runs. The extra front-end deck and the LU.c and LU.c1 deck were still
-running at 03:35, after 314 minutes each on one core, and had written no
-result; the run was not given longer. A stack of each at 03:30 showed the
-LU.c deck in a compound region operation (a geometrical boolean inside a
-logical one) and the front-end deck in the layout database's code without
-symbols. Over three runs these two decks have not finished after 229, 318
-and 314 minutes, while in this run the other seven had all ended 91
-minutes after the decks began. The sign-off command runs them flat and on
-one core, and 'signoff help decks' names no setting for either. They are
-listed in signoff/pending as a 'tool:' item, and the project's own check
-of section 6 stands in for them.
+Eight of the nine decks finished without a marker. The extra front-end
+deck ended at 03:33:02, after 18,699.77 seconds (312 minutes) on one core,
+and its report lists its 179 rules with no marker: its log reads "Number
+of DRC errors for maximum rule set: 0". The LU.c and LU.c1 deck was still
+running when the run was stopped at 03:35, after 314 minutes, and had
+written no result, so the sign-off command gave no verdict for the run. A
+first version of this record said that the front-end deck had not
+finished either; its log and report, read on 2026-12-21, show the times
+above. A stack of each deck at 03:30 showed the LU.c deck in a compound
+region operation (a geometrical boolean inside a logical one) and the
+front-end deck in the layout database's code without symbols. The LU.c
+deck has not finished in three runs, after 229, 318 and 314 minutes,
+while in this run the other seven ended 91 minutes after the decks began.
+The sign-off command runs these decks flat and on one core, and 'signoff
+help decks' names no setting for either. Section 7 gives the layout
+change that followed and the runs on its GDS.
 
 6 The Extra Rules on Tiles, Own Check
 =====================================
