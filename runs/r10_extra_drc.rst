@@ -13,7 +13,10 @@ with signoff/uhuru_sme_decks.toml, which sets extra_rules, by::
    signoff run signoff/uhuru_sme_decks.toml --only drc --out build/signoff/decksN
 
 The command splits the extra rules into six decks, each on one core in
-flat mode, and runs the main deck's three parts beside them.
+flat mode, and runs the main deck's three parts beside them. Sections 1 to
+5 ran on the layout of release 1.0, whose rows held 1- and 2-site fillers,
+and two decks did not finish there. Section 7 gives the layout with wide
+fillers, on which sign-off ran every deck to its end with no marker.
 
 1 First Run, Patience 6
 =======================
@@ -182,8 +185,8 @@ change that followed and the runs on its GDS.
 ``make drc-tiles`` (scripts/drc_tiles.py) runs the kit's own extra-rule
 deck (rule_decks/sg13g2_maximal.drc of its KLayout DRC, unchanged, flat
 mode, one thread) on tiles of the final GDS instead of the whole die. It
-is the project's own check and stands in for the two decks that sign-off
-has not finished; it is not sign-off.
+is the project's own check, written to stand in for the two decks that
+sign-off had not finished on that GDS; it is not sign-off.
 
 How it works: the die is cut into 8 x 6 tiles of 400 um. Each tile is
 clipped with a border of 30 um all round its interior, with the kit's 14
@@ -212,7 +215,7 @@ markers from the cut added to the summary.
 Run, on 2026-12-21 at commit 712c9f1, on the final GDS of the main build
 (equal to the release GDS but for its date records), eight tiles at a
 time beside the third sign-off run, in 47 minutes
-(build/drc_tiles/summary.txt, excerpt):
+(build/drc_tiles/summary.txt, excerpt)::
 
    drc_tiles: build/flow/final/uhuru_sme.gds, top cell uhuru_sme
    deck: /opt/pdk/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/sg13g2_maximal.drc, flat mode, one thread a tile
@@ -239,7 +242,85 @@ slowest hold the densest logic, up to 156,340 Activ shapes. No tile has a
 marker in its interior. The 36,207 markers left in the borders all lie
 within 0.045 um of the cut, so they are the cut ends. The 0 covers every
 rule of the kit's extra deck, and so also the rules of the seven decks
-that sign-off finished; it is counted here only for the extra front-end
-deck and for LU.c and LU.c1, which sign-off did not finish. The rule
+that sign-off finished; it was counted only for the extra front-end deck
+and for LU.c and LU.c1, which sign-off had not finished on that GDS
+(section 7 gives sign-off's own run of them on the final layout). The rule
 names that those two decks of the third run output (179 and 2) are all
 among the 272 rule names of the kit's extra deck that this run used.
+
+7 Wide Filler Cells
+===================
+
+Section 4 traced the slow decks to the row-long Activ polygons, and their
+teeth to the filler cells. The flow filled the rows with the kit's 1- and
+2-site fillers only, whose Activ tab (0.16 and 0.56 um wide) touches the
+rail's tie strip. Commit e255425 gives the flow the 8-, 4-, 2- and 1-site
+fillers, and the placer takes the widest that fits first (flow/config.mk,
+FILL_CELLS). The layout keeps its cells, wires and outline: the netlist
+and the SPEF are the same byte for byte, the flow's timing report is
+unchanged, and only the fillers and the GDS differ.
+
+==============================  ==========  ===========
+Reading of the final layout     Before      After
+==============================  ==========  ===========
+fillers                         715,630     205,406
+  of 8 / 4 / 2 / 1 sites        --          166,610 / 10,394 /
+                                            12,106 / 16,296
+Activ polygons of a row's ties  476         476
+  vertices in all               2,904,372   1,008,756
+  vertices, most / median       24,052 /    8,196 /
+                                3,652       2,284
+GDS size                        105 MB      71 MB
+==============================  ==========  ===========
+
+The readings are those of ``scripts/activ_rows.py`` on the final GDS of
+each build (before: section 4; after: the build of e255425).
+
+A first sign-off run of the extra rules on the new fillers (decksx, from
+04:01 on 2026-12-21) read a GDS that was made outside the flow: the
+routed database of the main build, with its fillers removed and placed
+again from the same four fillers, and streamed with the flow's own GDS
+step. ``make compare-gds`` later found it equal to the GDS of the build
+of e255425 in all 7,369,109 records but the 297 date records. Its
+configuration was signoff/uhuru_sme_decks.toml with only the name and the
+two layout paths changed, and it ran beside the clean-checkout sign-off of
+r12's section 4 and the second run below. Every deck ended without a
+marker; the times are each deck's own, on one core:
+
+==========================  ==============  ==============
+Deck                        Third run       decksx
+                            (section 5)
+==========================  ==============  ==============
+extra, latch-up LU.a        2,210 s         756 s
+extra, latch-up LU.d        1,793 s         995 s
+extra, latch-up LU.d1       1,883 s         871 s
+extra, back end             1,121 s         646 s
+main, wells                 1,520 s         507 s
+main, front end             1,011 s         555 s
+main, back end              773 s           448 s
+extra, front end            18,700 s        3,308 s
+extra, latch-up LU.c        over 18,840 s   3,446 s
+==========================  ==============  ==============
+
+The run ended with ``PASS drc 3 of 3 items passed, 4074 s``: the main and
+the extra rules, 0 markers in each of the nine decks' reports, the SRAM
+macros as the kit's black boxes, density not checked.
+
+The sign-off run of record (decks5) read the final GDS and DEF of a build
+of commit e255425 itself, with signoff/uhuru_sme_decks.toml unchanged and
+signoff/pending still holding the 'tool:' row of section 5. Its decks
+began at 04:41 on 2026-12-21, beside decksx and the clean-checkout runs,
+and it ended at 05:45 with::
+
+   PASS  drc          3 of 3 items passed, 4477 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_1024x64_c2_bm_bist, RM_IHPSG13_1P_256x48_c2_bm_bist, RM_IHPSG13_1P_512x64_c2_bm_bist (the kit's)
+           note: density was not checked
+           note: nothing fails under the pending row uhuru_sme_decks:drc in signoff 1.6d: remove the row if its fault is mended
+
+Its items: 0 shapes of the database missing from the GDS, 0 cells that
+differ between the GDS and the database, and 862 KLayout rules run with 0
+markers. The extra front-end deck took 3,664 s and the LU.c and LU.c1 deck
+3,827 s; each of the nine reports holds no marker. The 'tool:' row was
+then taken out of signoff/pending, which is empty and so removed, and
+``make signoff-decks`` runs this configuration. The tile check of section 6
+was not run again on this GDS; sign-off's own run now covers every deck.
