@@ -321,9 +321,10 @@ compare-gds: $(FINAL_DEF)
 	python3 scripts/gds_compare.py $(FINAL)/$(TOP).gds $(REFERENCE_GDS)
 
 # The kit's extra DRC rules, run on tiles of the final GDS by its own deck
-# (scripts/drc_tiles.py). It stands in for the two extra decks that the
-# sign-off command has not finished on the whole die (runs/r10). It reads
-# the final GDS as it is and builds nothing; jobs are pinned.
+# (scripts/drc_tiles.py), an own check. It stood in for two extra decks
+# that the sign-off command did not finish on the whole die while the rows
+# held 1- and 2-site fillers (runs/r10). It reads the final GDS as it is
+# and builds nothing; jobs are pinned.
 KIT_DRC_DECKS ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 KLAYOUT_PYTHON ?= $(PYTHON_EXE)
 DRC_TILE_JOBS ?= 8
@@ -383,6 +384,14 @@ signoff: $(FINAL_DEF) $(FINAL)/$(TOP).png
 
 clean::
 	rm -rf $(SIGNOFF_OUT)
+
+# The kit's main and extra DRC rules on the final GDS, in sign-off
+# (signoff/uhuru_sme_decks.toml). The release run leaves the extra rules
+# out, as for any block over 10,000 cells; this run took 75 minutes
+# (runs/r10, section 7).
+.PHONY: signoff-decks
+signoff-decks: $(FINAL_DEF)
+	signoff run signoff/uhuru_sme_decks.toml --only drc --out $(SIGNOFF_OUT)/decks
 
 # ----------------------------------------------------------------------------
 #  Own checks and hand-off views

@@ -3,11 +3,12 @@
 #  drc_tiles.py   the kit's extra DRC rules on tiles of the final GDS
 # ============================================================================
 #
-# Stands in for the two decks of the kit's extra rules that the sign-off
-# command runs flat on the whole die and that have not finished there (the
-# extra front-end rules and the latch-up rules LU.c and LU.c1; runs/r10).
-# It runs the kit's own extra-rule deck unchanged, flat and on one thread,
-# on square tiles of the layout instead of on the whole die.
+# Written to stand in for two decks of the kit's extra rules that the
+# sign-off command runs flat on the whole die, and that did not finish
+# there while the rows held 1- and 2-site fillers (the extra front-end
+# rules and the latch-up rules LU.c and LU.c1; runs/r10). It runs the
+# kit's own extra-rule deck unchanged, flat and on one thread, on square
+# tiles of the layout instead of on the whole die.
 #
 # Each tile is an interior of --tile um and a border of --border um all
 # round it, clipped from the layout's top cell. The clip cuts shapes at the
