@@ -456,14 +456,12 @@ The points below were not run, or rest on an estimate.
   for 1,534 of its 23,814 compare points.
 * The fast corner pairs the cells at -40 C with the SRAM views at -55 C, the
   nearest that the PDK provides.
-* Sign-off's release run checks the kit's main deck alone. The extra rules
-  ran on the same GDS in run r10: seven of their nine decks in sign-off,
-  without a marker, while the extra front-end deck and the LU.c and LU.c1
-  deck did not finish there. For those two the project's own check, the
-  kit's extra deck on tiles of the GDS (``make drc-tiles``), found no
-  marker; it is not sign-off. Density was not checked by sign-off; the
-  kit's density deck, run outside it, fails without fill (section 5.4).
-  DRC and LVS take the SRAM macros as the kit's black boxes.
+* Sign-off's release run checks the kit's main deck alone. The main and
+  extra rules together ran in sign-off on the same GDS in run r10, section
+  7 (``make signoff-decks``): all nine decks ended without a marker.
+  Density was not checked by sign-off; the kit's density deck, run outside
+  it, fails without fill (section 5.4). DRC and LVS take the SRAM macros
+  as the kit's black boxes.
 * The hand-off views of this layout were not read for these notes. The
   model comparison times the models and the flat block under the models'
   own constraints, with the test pins and BIST select free, and not under

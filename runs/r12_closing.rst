@@ -69,3 +69,26 @@ idle / ROI load, cell power     15% / 35%       1.0% / 5.0%
 The release bars leave out the kit's extra DRC rules and density; the
 extra rules ran on the same GDS in r10, and density is recorded there as a
 reading outside sign-off.
+
+4 Repeat with signoff/pending, c2f585c
+=======================================
+
+Commit c2f585c added signoff/pending with a 'tool:' row for the extra DRC
+configuration (r10, section 5) and changed no design file. It was cloned
+beside the lock into a fresh folder, with an empty build folder and an
+empty HOME, and plain ``make signoff`` ran from 03:43 to 04:42 on
+2026-12-21, beside the extra DRC runs of r10, section 7. Its closing lines
+were::
+
+   PASS  lvs          12 of 12 items passed, 2033 s
+   PASS  drc          3 of 3 items passed, 2358 s
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS uhuru_sme: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   own checks: 7 passed, 0 failed
+   handoff: PASS
+
+The lock check passed 2 of 2 items; the row of the other configuration did
+not touch the release run. The final DEF and netlist equal the release
+run's byte for byte, and ``make compare-gds`` found the GDS equal to the
+main build's in 10,686,308 records, with the 295 date records left out.
