@@ -337,12 +337,13 @@ of the full-load window gives 81.703 mW, 46.440 mW of it in the SRAMs
 The block holds no metal, Activ or GatPoly fill, and the abstract blocks
 Metal1 to TopMetal1 over the whole outline, so the chip's fill cannot
 reach inside it. The kit's density deck was run on the final GDS outside
-sign-off (run r10). The block's densities are below the kit's global
-minima on Activ (26.2% against 35%), Metal1 to Metal5 (16.5 to 23.6%
-against 35%), TopMetal1 (20.5% against 25%) and TopMetal2 (0.15% against
-25%), and the deck gives 129 markers of its 800 x 800 um window minimum of
-25% (127 on Metal1 to Metal5, 2 on Activ). GatPoly (18.5%, minimum 15%),
-the maximum densities and the slit rules pass. The block's fill, inside
+sign-off (run r10, sections 3 and 7). The block's densities are below the
+kit's global minima on Activ (29.0% against 35%), Metal1 to Metal5 (16.5
+to 23.6% against 35%), TopMetal1 (20.5% against 25%) and TopMetal2 (0.15%
+against 25%), and the deck gives 127 markers of its 800 x 800 um window
+minimum of 25%, all on Metal1 to Metal5. GatPoly (23.2%, minimum 15%), the
+maximum densities and the slit rules pass. The Activ and GatPoly figures
+are those of the layout with wide filler cells. The block's fill, inside
 its outline on every layer but TopMetal2, is still to be added and
 checked before the chip's tape-out. TopMetal2 over the block is the chip's
 to fill.

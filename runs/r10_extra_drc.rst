@@ -101,6 +101,14 @@ rule gave a marker. The abstract blocks Metal1 to TopMetal1 over the
 block, so this fill must be drawn inside the block; it is not in release
 1.0 and is listed in the integration notes, section 5.4.
 
+The kit's density deck ran again, the same way, on the final GDS of the
+build of e255425 (wide fillers), from 04:31 to 05:42 on 2026-12-21. The
+wide fillers carry more Activ and GatPoly: Activ rose from 26.24% to
+28.97% and GatPoly from 18.46% to 23.18%, and the two Activ window markers
+(AFil.g2) are gone. Metal1 to TopMetal2 read as in the table above, with
+the same 127 window markers. Activ and every metal layer stay below their
+global minima, so fill is still needed.
+
 4 Merged Activ of the Rows, Outside Sign-off
 ============================================
 
