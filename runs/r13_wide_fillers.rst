@@ -67,3 +67,36 @@ DRC, main deck                  clean           0 markers
 DRC, main and extra rules       clean           0 markers (r10, 7)
 LVS                             clean           12 of 12 items
 ==============================  ==============  ====================
+
+3 Closing Run at 91f0f1f
+========================
+
+Commit 91f0f1f adds to 1610a56 the extra DRC run of record (r10, section
+7), the removal of the empty signoff/pending, the target ``make
+signoff-decks`` and documents; it changes no RTL, constraint, flow script
+or release configuration. It was cloned beside the lock into a fresh
+folder, with an empty build folder and an empty HOME, and plain ``make
+signoff`` ran from 05:47 to 06:28 on 2026-12-21, on four threads, beside a
+trial of fill shapes on the GDS of 1610a56's layout. Its closing lines were::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  drc          3 of 3 items passed, 1378 s
+   PASS  lvs          12 of 12 items passed, 1401 s
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS uhuru_sme: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   own checks: 7 passed, 0 failed
+   handoff: PASS
+   models: PASS
+   netlist check: PASS
+   power figures: PASS
+
+The make exited with 0, and the hand-off manifest names commit 91f0f1f.
+All 117 figures of sign-off's report equal those of the run at 1610a56 but
+the RTL simulation's time (5.4 s). The final DEF (MD5
+66416b88c71400d4e36be39eb03273a2) equals that of 1610a56 and the netlist
+(3a0c49a9c2a78074628a5878b7ef10a7) that of release 1.0, byte for byte, and
+``make compare-gds`` found the GDS equal to the GDS that the extra DRC run
+of record read, in 7,369,109 records with the 297 date records left out.
+So that run's verdict, all nine decks without a marker, holds for this
+layout. Release 1.1 is commit 91f0f1f.

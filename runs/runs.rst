@@ -32,6 +32,7 @@ r12    4388f00     sign-off, clean      +1.211    0.000     +0.100  0         0 
 r12    c2f585c     sign-off, clean      +1.211    0.000     +0.100  0         0      792,693 um2
 r10    e255425     extra DRC rules      --        --        --      --        0      --
 r13    1610a56     sign-off, clean      +1.211    0.000     +0.100  0         0      792,693 um2
+r13    91f0f1f     release 1.1, clean   +1.211    0.000     +0.100  0         0      792,693 um2
 =====  ==========  ===================  ========  ========  ======  ========  =====  ===========
 
 The records are r01_first_synthesis.rst, r02_bench_integration.rst,
