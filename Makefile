@@ -336,6 +336,20 @@ drc-tiles:
 	  --deck $(KIT_DRC_DECKS)/sg13g2_maximal.drc --out $(BUILD)/drc_tiles \
 	  --leave-out RM_IHPSG13 --tile 400 --border 30 --jobs $(DRC_TILE_JOBS)
 
+# Fill shapes for density, a trial (scripts/fill_shapes.py): the final GDS
+# with square-cut fill on Activ, Metal1 to Metal5 and TopMetal1, written to
+# its own file. The flow's final GDS, sign-off and the hand-off views do
+# not use it yet (runs/r14).
+FILL_JOBS ?= 8
+
+.PHONY: fill-trial
+fill-trial: $(FINAL_DEF)
+	@test -n "$(KLAYOUT_PYTHON)" || { echo "FAIL fill-trial: no Python with klayout (PYTHON_EXE)"; exit 1; }
+	mkdir -p $(BUILD)/fill_trial
+	$(KLAYOUT_PYTHON) scripts/fill_shapes.py --gds $(FINAL)/$(TOP).gds --top $(TOP) \
+	  --out $(BUILD)/fill_trial/$(TOP)_filled.gds --summary $(BUILD)/fill_trial/summary.txt \
+	  --tile 200 --jobs $(FILL_JOBS) --macro-prefix RM_IHPSG13
+
 # ----------------------------------------------------------------------------
 #  Clean
 # ----------------------------------------------------------------------------
