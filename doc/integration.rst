@@ -343,7 +343,11 @@ to 23.6% against 35%), TopMetal1 (20.5% against 25%) and TopMetal2 (0.15%
 against 25%), and the deck gives 127 markers of its 800 x 800 um window
 minimum of 25%, all on Metal1 to Metal5. GatPoly (23.2%, minimum 15%), the
 maximum densities and the slit rules pass. The Activ and GatPoly figures
-are those of the layout with wide filler cells. The block's fill, inside
+are those of the layout with wide filler cells. A fill trial (run r14,
+``make fill-trial``) wrote a copy of the final GDS with fill on Activ,
+Metal1 to Metal5 and TopMetal1; in sign-off it met every fill and density
+rule but the global minimum of TopMetal2, with LVS clean. The released GDS
+does not hold it, and the fill's capacitance has not been extracted. The block's fill, inside
 its outline on every layer but TopMetal2, is still to be added and
 checked before the chip's tape-out. TopMetal2 over the block is the chip's
 to fill.
