@@ -160,7 +160,8 @@ equivalence: $(FLOW_DIR)/equivalence.pass
 #  Clock tree
 # ----------------------------------------------------------------------------
 
-CTS_SCRIPTS := flow/stack.tcl flow/clock_gates.tcl flow/post_cts.tcl flow/sram_advance.tcl \
+CTS_SCRIPTS := flow/stack.tcl flow/pre_cts.tcl flow/clock_gates.tcl flow/spares.tcl \
+               flow/post_cts.tcl flow/sram_advance.tcl \
                flow/corner_rc.tcl flow/padding.tcl
 
 $(eval $(call content_stamp,cts,$(CTS_SCRIPTS) $(SDC_FILES),ORFS))

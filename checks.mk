@@ -8,7 +8,7 @@ include tools/checks_tools.mk
 CHECKS_MAKEFILE := $(firstword $(MAKEFILE_LIST))
 
 .PHONY: check-own check-clock check-outline check-scan check-xprop check-mbist \
-        check-power check-ir
+        check-power check-ir check-spares
 
 CHECKS := $(BUILD)/checks
 
@@ -126,6 +126,20 @@ check-clock:
 
 check-outline:
 	python3 scripts/check_outline.py --def $(CHECK_DEF) --lef $(CHECK_LEFS)
+
+# ----------------------------------------------------------------------------
+#  Spare cells
+# ----------------------------------------------------------------------------
+
+# Bounds of the specification's spare cell rule
+SPARE_MAX_DISTANCE ?= 320
+SPARE_AREA_SHARE   ?= 1.0 2.0
+SPARE_GATES        ?= 1 2
+
+check-spares:
+	$(call require,$(CHECK_DEF))
+	python3 scripts/check_spares.py --def $(CHECK_DEF) --lef $(CELL_LEFS) \
+	  --max-distance $(SPARE_MAX_DISTANCE) --area-share $(SPARE_AREA_SHARE) --gates $(SPARE_GATES)
 
 # ----------------------------------------------------------------------------
 #  Scan shift
@@ -268,7 +282,7 @@ check-ir: $(CHECK_OUT)/power/full_load/power.json
 #  All checks
 # ----------------------------------------------------------------------------
 
-OWN_CHECKS := check-clock check-outline check-scan check-xprop check-mbist check-power check-ir
+OWN_CHECKS := check-clock check-outline check-spares check-scan check-xprop check-mbist check-power check-ir
 
 # Every check runs, whatever the ones before it gave
 check-own:

@@ -17,6 +17,7 @@ set unit_gates  {}
 set group_gates {}
 foreach inst [$block getInsts] {
   if { ![string match sg13g2_slgcp_* [[$inst getMaster] getName]] } { continue }
+  if { [$inst isDoNotTouch] } { continue }
   if { [[$inst findITerm CLK] getNet] eq $root_net } {
     lappend unit_gates $inst
   } else {

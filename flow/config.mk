@@ -70,13 +70,22 @@ export PRE_DETAIL_PLACE_TCL  = $(FLOW_SCRIPTS)padding.tcl
 export SCAN_CHAINS = 8
 
 # ----------------------------------------------------------------------------
+#  Spare cells
+# ----------------------------------------------------------------------------
+
+# One group in each square of the core of this pitch (um) that holds at
+# least this many logic cells, placed ahead of the clock tree
+export SPARE_GROUP_PITCH = 320
+export SPARE_MIN_CELLS   = 10
+
+# ----------------------------------------------------------------------------
 #  Clock tree
 # ----------------------------------------------------------------------------
 
 # The kit's fanout limit of 8 holds on clock nets too, so leaf clusters are
 # eight sinks at most and the root's long wire is buffered. The distance
 # cannot be set below 40 rows (151 um).
-export PRE_CTS_TCL          = $(FLOW_SCRIPTS)clock_gates.tcl
+export PRE_CTS_TCL          = $(FLOW_SCRIPTS)pre_cts.tcl
 export CTS_CLUSTER_SIZE     = 8
 export CTS_CLUSTER_DIAMETER = 60
 export CTS_BUF_DISTANCE     = 160

@@ -19,6 +19,7 @@ INSERTION_MAX_NS = 3.0
 CORNERS = ("slow", "typical", "fast")
 ROOTS = ("clk", "tck")
 MACRO_CLOCK_PINS = ("A_CLK", "A_BIST_CLK")
+SPARE_PREFIX = "spare_"
 
 results = []
 
@@ -86,8 +87,13 @@ def unit_of(instance):
 # ----------------------------------------------------------------------------
 
 def check_structure(netlist):
+    # Spare cells are tied off, clock pins too, and are counted apart
+    spares = {name for name in netlist.instances if name.startswith(SPARE_PREFIX)}
     sequential = {name for name, (cell, pins) in netlist.instances.items()
-                  if "CLK" in netlist.directions[cell] and not is_gate(netlist, cell)}
+                  if "CLK" in netlist.directions[cell] and not is_gate(netlist, cell)
+                  and name not in spares}
+    spare_flops = [name for name in spares if "CLK" in netlist.directions[netlist.instances[name][0]]]
+    print("%d spare cells with a clock pin left out of the clock tree checks" % len(spare_flops))
     macros = {name for name, (cell, _) in netlist.instances.items()
               if netlist.classes.get(cell, "").startswith("BLOCK")}
 

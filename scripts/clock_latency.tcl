@@ -29,12 +29,18 @@ if { [info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne "" } {
 # ----------------------------------------------------------------------------
 
 # The views time DOUT from A_CLK alone, so the BIST clock pins are added.
-# Clock gates are listed too, for the delay down to each gate.
-set sinks [all_registers -clock_pins]
+# Clock gates are listed too, for the delay down to each gate. Spare cells
+# have their clock pins tied and are left out.
+set sinks {}
+foreach pin [all_registers -clock_pins] {
+  if { ![string match spare_* [get_full_name [get_property $pin instance]]] } { lappend sinks $pin }
+}
 set gates {}
 foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
-  if { [$master isBlock] } {
+  if { [string match spare_* [$inst getName]] } {
+    continue
+  } elseif { [$master isBlock] } {
     lappend sinks [get_pins [$inst getName]/A_BIST_CLK]
   } elseif { [$master findMTerm GCLK] ne "NULL" } {
     lappend gates [get_pins [$inst getName]/CLK]
