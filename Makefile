@@ -211,21 +211,60 @@ $(RESULTS)/5_route.odb: $(RESULTS)/5_4_eco.odb
 eco: $(RESULTS)/5_route.odb
 
 # ----------------------------------------------------------------------------
-#  Finish and GDS
+#  Finish, fill and GDS
 # ----------------------------------------------------------------------------
+
+# Metal fill lives in the database, so that extraction, the final report,
+# sign-off and the hand-off parasitics all see it. It is computed from a
+# first stream of the routed layout, written into the database, and
+# streamed again. Activ has no database layer, so its fill joins the GDS
+# alone, which is then written without date stamps.
+KLAYOUT_PYTHON ?= $(PYTHON_EXE)
+FILL_DIR       := $(FLOW_DIR)/fill
+FILL_JOBS      ?= 8
+FILL_SCRIPTS   := flow/clock_wires.tcl flow/fill_import.tcl scripts/fill_shapes.py scripts/fill_merge.py
+
+variant_results = $(FLOW_DIR)/results/$(PLATFORM)/$(TOP)/$(1)
+
+# $(1) flow variant, whose 6_1_fill.odb holds the routed layout without fill
+define fill_and_stream
+	@test -n "$(KLAYOUT_PYTHON)" || { echo "FAIL fill: no Python with klayout (PYTHON_EXE)"; exit 1; }
+	rm -rf $(FILL_DIR)/$(1) && mkdir -p $(FILL_DIR)/$(1)/unfilled
+	$(ORFS) FLOW_VARIANT=$(1) do-6_final.sdc do-6_report do-gds
+	cp $(call variant_results,$(1))/6_final*.spef $(call variant_results,$(1))/6_final.odb \
+	  $(call variant_results,$(1))/6_final.gds $(FILL_DIR)/$(1)/unfilled/
+	cp $(FLOW_DIR)/reports/$(PLATFORM)/$(TOP)/$(1)/6_corner_timing.rpt $(FILL_DIR)/$(1)/unfilled/
+	FILL_DB=$(call variant_results,$(1))/6_1_fill.odb FILL_CLOCK_WIRES=$(FILL_DIR)/$(1)/clock_wires.txt \
+	  $(call layout_script,flow/clock_wires.tcl,$(FILL_DIR)/$(1)/clock_wires.log)
+	$(KLAYOUT_PYTHON) scripts/fill_shapes.py --gds $(FILL_DIR)/$(1)/unfilled/6_final.gds --top $(TOP) \
+	  --clock-wires $(FILL_DIR)/$(1)/clock_wires.txt --out $(FILL_DIR)/$(1)/fill.gds \
+	  --rects $(FILL_DIR)/$(1)/fill_rects.txt --summary $(FILL_DIR)/$(1)/summary.txt \
+	  --tile 200 --jobs $(FILL_JOBS) --macro-prefix RM_IHPSG13 > $(FILL_DIR)/$(1)/fill.log 2>&1 \
+	  || { tail -5 $(FILL_DIR)/$(1)/fill.log; exit 1; }
+	cat $(FILL_DIR)/$(1)/summary.txt
+	FILL_DB=$(call variant_results,$(1))/6_1_fill.odb FILL_RECTS=$(FILL_DIR)/$(1)/fill_rects.txt \
+	  $(call layout_script,flow/fill_import.tcl,$(FILL_DIR)/$(1)/import.log)
+	$(ORFS) FLOW_VARIANT=$(1) do-6_final.sdc do-6_report do-gds
+	$(KLAYOUT_PYTHON) scripts/fill_merge.py --gds $(call variant_results,$(1))/6_final.gds \
+	  --fill $(FILL_DIR)/$(1)/fill.gds --top $(TOP) --out $(FILL_DIR)/$(1)/$(TOP).gds
+	mv $(FILL_DIR)/$(1)/$(TOP).gds $(call variant_results,$(1))/6_final.gds
+endef
 
 # The final report writes the database, DEF and netlist before it extracts
 # parasitics, so the DEF keeps the router's patches.
-$(eval $(call content_stamp,finish,flow/final_timing.tcl flow/corner_rc.tcl,ORFS))
+$(eval $(call content_stamp,finish,flow/final_timing.tcl flow/corner_rc.tcl $(FILL_SCRIPTS),ORFS))
 
-$(RESULTS)/6_final.def: $(RESULTS)/5_route.odb $(STAMPS)/finish.sum
-	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+# The stage's own mark is made last, so that a stage cut short runs again.
+$(FILL_DIR)/base.done: $(RESULTS)/5_route.odb $(STAMPS)/finish.sum
+	rm -f $@
+	$(ORFS) do-6_1_fill do-6_1_fill.sdc
+	$(call fill_and_stream,base)
 	head -4 $(FLOW_DIR)/reports/$(PLATFORM)/$(TOP)/base/6_corner_timing.rpt
+	touch $@
 
-$(RESULTS)/6_final.gds: $(RESULTS)/6_final.def
-	$(ORFS) do-gds
-
-$(RESULTS)/6_final.odb: $(RESULTS)/6_final.def ;
+$(RESULTS)/6_final.def: $(FILL_DIR)/base.done ;
+$(RESULTS)/6_final.gds: $(FILL_DIR)/base.done ;
+$(RESULTS)/6_final.odb: $(FILL_DIR)/base.done ;
 
 finish: $(RESULTS)/6_final.def
 gds: $(RESULTS)/6_final.gds
@@ -295,12 +334,13 @@ latency: $(LATENCY)/6_final.rpt
 CORRELATION    := $(FLOW_DIR)/correlation
 SIGNOFF_TIMING ?= $(BUILD)/signoff/full
 
-# $(1) method
+# $(1) method, and optionally $(2) database, $(3) folder, $(4) name
 define endpoint_slack
-	SLACK_METHOD=$(1) SLACK_ENDPOINTS=$(CORRELATION)/endpoints.tsv SLACK_OUT=$(CORRELATION)/$(1).tsv \
-	SLACK_SLOW_LIBS="$(LIBS_slow)" SLACK_FAST_LIBS="$(LIBS_fast)" SLACK_DB=$(RESULTS)/6_final.odb \
+	SLACK_METHOD=$(1) SLACK_ENDPOINTS=$(or $(3),$(CORRELATION))/endpoints.tsv \
+	SLACK_OUT=$(or $(3),$(CORRELATION))/$(or $(4),$(1)).tsv \
+	SLACK_SLOW_LIBS="$(LIBS_slow)" SLACK_FAST_LIBS="$(LIBS_fast)" SLACK_DB=$(or $(2),$(RESULTS)/6_final.odb) \
 	SLACK_SDC=$(abspath $(FLOW_SDC)) PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF=$(TECH_LEF) \
-	  $(call layout_script,flow/endpoint_slack.tcl,$(CORRELATION)/$(1).log)
+	  $(call layout_script,flow/endpoint_slack.tcl,$(or $(3),$(CORRELATION))/$(or $(4),$(1)).log)
 endef
 
 .PHONY: correlation
@@ -312,14 +352,41 @@ correlation: $(FINAL_DEF)
 	python3 scripts/correlation.py table $(CORRELATION)/endpoints.tsv \
 	  stock=$(CORRELATION)/stock.tsv corners=$(CORRELATION)/corners.tsv | tee $(CORRELATION)/table.txt
 
-# Compares the final GDS with another stream of the same layout, such as
-# a release run's, record by record with the writer's date stamps left out.
+# Timing of the filled layout against the same layout without fill and
+# against a reference build (REFERENCE_BUILD, the build folder of another
+# commit after make final check-clock): slack at the worst endpoints of
+# sign-off's func reports, each layout extracted from its own database as
+# the corners method does, and insertion delay and skew of the clock check.
+FILL_TIMING     := $(BUILD)/fill_timing
+REFERENCE_BUILD ?=
+
+.PHONY: fill-timing
+fill-timing: $(FINAL_DEF)
+	@test -n "$(REFERENCE_BUILD)" || { echo "FAIL fill-timing: REFERENCE_BUILD is not set"; exit 1; }
+	rm -rf $(FILL_TIMING) && mkdir -p $(FILL_TIMING)
+	python3 scripts/correlation.py endpoints $(SIGNOFF_TIMING) $(FILL_TIMING)/endpoints.tsv
+	$(call endpoint_slack,corners,$(REFERENCE_BUILD)/flow/results/$(PLATFORM)/$(TOP)/base/6_final.odb,$(FILL_TIMING),reference)
+	$(call endpoint_slack,corners,$(FILL_DIR)/base/unfilled/6_final.odb,$(FILL_TIMING),unfilled)
+	$(call endpoint_slack,corners,$(RESULTS)/6_final.odb,$(FILL_TIMING),filled)
+	$(MAKE) --no-print-directory check-clock CHECK_SPEF=$(FILL_DIR)/base/unfilled/6_final.spef \
+	  CHECK_OUT=$(FILL_TIMING)/unfilled > $(FILL_TIMING)/unfilled_clock.log
+	$(MAKE) --no-print-directory check-clock CHECK_OUT=$(FILL_TIMING)/filled > $(FILL_TIMING)/filled_clock.log
+	python3 scripts/fill_timing.py $(FILL_TIMING)/endpoints.tsv \
+	  reference=$(FILL_TIMING)/reference.tsv,$(REFERENCE_BUILD)/checks/final/clock \
+	  unfilled=$(FILL_TIMING)/unfilled.tsv,$(FILL_TIMING)/unfilled/clock \
+	  filled=$(FILL_TIMING)/filled.tsv,$(FILL_TIMING)/filled/clock | tee $(FILL_TIMING)/table.txt
+
+# Compares the final GDS with another build of the same layout, such as a
+# release run's. The GDS is written without date stamps, so the two files
+# must be equal byte for byte.
 REFERENCE_GDS ?=
 
 .PHONY: compare-gds
 compare-gds: $(FINAL_DEF)
 	@test -n "$(REFERENCE_GDS)" || { echo "FAIL compare-gds: REFERENCE_GDS is not set"; exit 1; }
-	python3 scripts/gds_compare.py $(FINAL)/$(TOP).gds $(REFERENCE_GDS)
+	@cmp $(FINAL)/$(TOP).gds $(REFERENCE_GDS) \
+	  && echo "PASS compare-gds: $(FINAL)/$(TOP).gds equals $(REFERENCE_GDS), $$(stat -c %s $(REFERENCE_GDS)) bytes" \
+	  || { echo "FAIL compare-gds: the files differ"; exit 1; }
 
 # The kit's extra DRC rules, run on tiles of the final GDS by its own deck
 # (scripts/drc_tiles.py), an own check. It stood in for two extra decks
@@ -327,7 +394,6 @@ compare-gds: $(FINAL_DEF)
 # held 1- and 2-site fillers (runs/r10). It reads the final GDS as it is
 # and builds nothing; jobs are pinned.
 KIT_DRC_DECKS ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
-KLAYOUT_PYTHON ?= $(PYTHON_EXE)
 DRC_TILE_JOBS ?= 8
 
 .PHONY: drc-tiles
@@ -336,20 +402,6 @@ drc-tiles:
 	$(KLAYOUT_PYTHON) scripts/drc_tiles.py --gds $(FINAL)/$(TOP).gds --top $(TOP) \
 	  --deck $(KIT_DRC_DECKS)/sg13g2_maximal.drc --out $(BUILD)/drc_tiles \
 	  --leave-out RM_IHPSG13 --tile 400 --border 30 --jobs $(DRC_TILE_JOBS)
-
-# Fill shapes for density, a trial (scripts/fill_shapes.py): the final GDS
-# with square-cut fill on Activ, Metal1 to Metal5 and TopMetal1, written to
-# its own file. The flow's final GDS, sign-off and the hand-off views do
-# not use it yet (runs/r14).
-FILL_JOBS ?= 8
-
-.PHONY: fill-trial
-fill-trial: $(FINAL_DEF)
-	@test -n "$(KLAYOUT_PYTHON)" || { echo "FAIL fill-trial: no Python with klayout (PYTHON_EXE)"; exit 1; }
-	mkdir -p $(BUILD)/fill_trial
-	$(KLAYOUT_PYTHON) scripts/fill_shapes.py --gds $(FINAL)/$(TOP).gds --top $(TOP) \
-	  --out $(BUILD)/fill_trial/$(TOP)_filled.gds --summary $(BUILD)/fill_trial/summary.txt \
-	  --tile 200 --jobs $(FILL_JOBS) --macro-prefix RM_IHPSG13
 
 # ----------------------------------------------------------------------------
 #  Clean

@@ -14,8 +14,11 @@ synth = "build/flow/synth/uhuru_sme.v"
 def   = "build/flow/final/uhuru_sme.def"
 gds   = "build/flow/final/uhuru_sme.gds"
 
+# The kit's density rules run on the filled GDS. TopMetal2 is left to the
+# chip, so its global minimum is listed in signoff/pending.
 [decks]
 extra_rules = true
+density     = true
 
 [[macro]]
 name  = "RM_IHPSG13_1P_512x64_c2_bm_bist"
