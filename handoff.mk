@@ -82,8 +82,11 @@ $(HANDOFF_SPEFS) &: $(HANDOFF_STAMP)/extract.sum
 	  $(call view_script,flow/handoff_extract.tcl,$(HANDOFF_WORK)/extract.log)
 	@grep -qx '\*C_UNIT 1 PF' $(HANDOFF_WORK)/nominal.spef \
 	  || { echo "nominal.spef: capacitance unit is not 1 PF"; exit 1; }
-	$(foreach c,$(HANDOFF_CORNERS),sed '0,/^\*C_UNIT 1 PF$$/s//*C_UNIT $(HANDOFF_C_UNIT_$(c)) PF/' \
-	  $(HANDOFF_WORK)/nominal.spef > $(HANDOFF)/$(TOP)_$(c).spef;)
+	@fill=$$(sed -n 's/^Fill: \([0-9]*\) shapes$$/\1/p' $(HANDOFF_WORK)/extract.log); \
+	  [ -n "$$fill" ] && [ "$$fill" -gt 0 ] || { echo "extract.log: the layout holds no fill"; exit 1; }; \
+	  $(foreach c,$(HANDOFF_CORNERS),sed -e '0,/^\*C_UNIT 1 PF$$/s//*C_UNIT $(HANDOFF_C_UNIT_$(c)) PF/' \
+	    -e "0,/^\*DESIGN /s||// Extracted with the layout's metal fill, $$fill shapes\n&|" \
+	    $(HANDOFF_WORK)/nominal.spef > $(HANDOFF)/$(TOP)_$(c).spef;)
 
 # ----------------------------------------------------------------------------
 #  Abstract
@@ -149,6 +152,21 @@ $(HANDOFF)/$(TOP)_%.lib: $(HANDOFF)/$(TOP)_%.spef $(HANDOFF_MODEL_SDC) $(HANDOFF
 	  $(call view_script,flow/handoff_model.tcl,$(HANDOFF_WORK)/model_$*.log)
 	grep '^bounded input' $(HANDOFF_WORK)/model_$*.log
 	mv $(HANDOFF_WORK)/$(TOP)_$*.lib $@
+
+# ----------------------------------------------------------------------------
+#  Spare map
+# ----------------------------------------------------------------------------
+
+HANDOFF_SPARES := $(HANDOFF)/spares.csv
+HANDOFF_SPARE_SETTINGS = $(CELL_LEFS) $(SPARE_MAX_DISTANCE) $(SPARE_AREA_SHARE) $(SPARE_GATES)
+$(eval $(call handoff_stamp,spares,$(HANDOFF_DEF) scripts/check_spares.py,HANDOFF_SPARE_SETTINGS))
+
+$(HANDOFF_SPARES): $(HANDOFF_STAMP)/spares.sum
+	$(open_handoff)
+	python3 scripts/check_spares.py --def $(HANDOFF_DEF) --lef $(CELL_LEFS) --map $@ \
+	  --max-distance $(SPARE_MAX_DISTANCE) --area-share $(SPARE_AREA_SHARE) --gates $(SPARE_GATES) \
+	  > $(HANDOFF_WORK)/spares.log || { cat $(HANDOFF_WORK)/spares.log; rm -f $@; exit 1; }
+	tail -2 $(HANDOFF_WORK)/spares.log
 
 # ----------------------------------------------------------------------------
 #  Layout and power figures
@@ -292,7 +310,8 @@ $(eval $(call handoff_stamp,commit,,HANDOFF_COMMIT))
 
 # The manifest is written last, so that it stands only beside views that
 # passed every check
-$(HANDOFF)/MANIFEST: $(HANDOFF_CHECKS) $(HANDOFF)/$(TOP).gds $(HANDOFF_SDCS) $(HANDOFF_STAMP)/commit.sum
+$(HANDOFF)/MANIFEST: $(HANDOFF_CHECKS) $(HANDOFF)/$(TOP).gds $(HANDOFF_SDCS) $(HANDOFF_SPARES) \
+                     $(HANDOFF_STAMP)/commit.sum
 	{ echo "$(TOP) hand-off views"; \
 	  echo "commit $(strip $(HANDOFF_COMMIT))"; \
 	  echo; \

@@ -5,6 +5,7 @@
 read_lef $::env(TECH_LEF)
 foreach lef $::env(CELL_LEFS) { read_lef $lef }
 read_def $::env(HANDOFF_DEF)
+puts "Fill: [llength [[ord::get_db_block] getFills]] shapes"
 
 # The kit's rules hold one nominal model. The corner files are scaled from
 # it afterwards, so the block is extracted once.

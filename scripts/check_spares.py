@@ -11,7 +11,8 @@
 # of the mix, when the spares' share of the logic cell area lies outside
 # the bounds, or when a logic cell lies farther than the bound from the
 # nearest group's centroid. It prints the count by kind, the area share
-# and the largest distance for each top-level unit.
+# and the largest distance for each top-level unit, and can write the
+# spare map for the hand-off.
 
 import argparse
 import math
@@ -85,6 +86,7 @@ def main():
                         metavar=("MIN", "MAX"), help="spare share of logic area, %%")
     parser.add_argument("--gates", type=int, nargs=2, required=True,
                         metavar=("MIN", "MAX"), help="spare clock gates")
+    parser.add_argument("--map", help="spare map to write (CSV)")
     args = parser.parse_args()
 
     try:
@@ -200,6 +202,13 @@ def main():
     for unit, (distance, _) in sorted(by_unit.items()):
         print("%-28s %12.1f" % (unit, distance))
     print("largest distance %.1f um (%s), bound %.1f um" % (worst[0], worst[1], args.max_distance))
+    if args.map:
+        with open(args.map, "w") as handle:
+            handle.write("group,instance,kind,cell,x_um,y_um,orientation\n")
+            for name, (group, kind, cell) in sorted(spares.items(), key=lambda item: (item[1][0], item[0])):
+                x, y, orient = components[name][1]
+                handle.write("%d,%s,%s,%s,%.3f,%.3f,%s\n" % (group, name, kind, cell, x, y, orient))
+        print("spare map: %s, %d cells" % (args.map, len(spares)))
     if failures:
         print("check_spares: FAIL (%d)" % len(failures))
         return 1
