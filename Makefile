@@ -466,3 +466,4 @@ signoff-decks: $(FINAL_DEF)
 
 include checks.mk
 include handoff.mk
+include eco.mk

@@ -35,6 +35,10 @@ foreach line [split [string trim [read $endpoints]] \n] {
   set slack none
   if { $pin ne {} } {
     set found [find_timing_paths -to $pin -path_delay $side -corner $corner]
+    # A pin inside the logic is timed by the worst path through it
+    if { [llength $found] == 0 } {
+      set found [find_timing_paths -through $pin -path_delay $side -corner $corner]
+    }
     if { [llength $found] > 0 } { set slack [sta::format_time [[lindex $found 0] slack] 4] }
   }
   puts $out "$check\t$corner\t$name\t$slack"

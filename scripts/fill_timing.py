@@ -9,7 +9,8 @@
 ENDPOINTS.tsv holds sign-off's worst endpoints (correlation.py endpoints).
 Each NAME is a layout: the slack at those endpoints from
 endpoint_slack.tcl, and a folder with the clock check's latency_slow.csv
-and latency_fast.csv. The first layout is the base of every difference.
+and latency_fast.csv. The first layout is the base of every difference,
+and the last column (step) is the last layout against the one before it.
 Exits 1 on a missing slack, file or corner."""
 
 import sys
@@ -54,8 +55,13 @@ def main():
     base = names[0]
 
     print("Slack at sign-off's worst endpoints, func mode (ns)")
+    labels = [f"{n} against {base}" for n in names[1:]]
+    headers = [f"d {n}" for n in names[1:]]
+    if len(names) > 2:
+        labels.append(f"{names[-1]} against {names[-2]}")
+        headers.append("step")
     print(f"{'check':<6} {'corner':<7} " + " ".join(f"{n:>9}" for n in names)
-          + " " + " ".join(f"{'d ' + n:>11}" for n in names[1:]) + "  endpoint")
+          + " " + " ".join(f"{h:>11}" for h in headers) + "  endpoint")
     summary = {}
     for check, corner, pin, _group, _signoff in rows:
         key = (check, corner, pin)
@@ -65,13 +71,15 @@ def main():
                 sys.exit(f"{name}: no slack for {check} {corner} {pin}")
             values.append(slacks[key])
         deltas = [value - values[0] for value in values[1:]]
-        for name, delta in zip(names[1:], deltas):
-            summary.setdefault((check, corner, name), []).append(delta)
+        if len(values) > 2:
+            deltas.append(values[-1] - values[-2])
+        for label, delta in zip(labels, deltas):
+            summary.setdefault((check, corner, label), []).append(delta)
         print(f"{check:<6} {corner:<7} " + " ".join(f"{v:9.3f}" for v in values)
               + " " + " ".join(f"{d:+11.3f}" for d in deltas) + f"  {pin}")
     print()
-    for (check, corner, name), deltas in summary.items():
-        print(f"{check:<6} {corner:<7} {name} against {base}: mean {sum(deltas) / len(deltas):+.3f} ns, "
+    for (check, corner, label), deltas in summary.items():
+        print(f"{check:<6} {corner:<7} {label}: mean {sum(deltas) / len(deltas):+.3f} ns, "
               f"range {min(deltas):+.3f} to {max(deltas):+.3f} ns over {len(deltas)} endpoints")
     print()
     print("Clock insertion delay and skew at the clk sinks (ns)")

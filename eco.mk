@@ -1,0 +1,55 @@
+# ============================================================================
+#  eco.mk   metal-only change on spare cells, streamed and proven
+# ============================================================================
+
+.PHONY: spare-eco
+
+ECO_VARIANT       := spare_eco
+ECO_RESULTS       := $(dir $(RESULTS))$(ECO_VARIANT)
+ECO_FLOW_REPORTS  := $(FLOW_DIR)/reports/$(PLATFORM)/$(TOP)/$(ECO_VARIANT)
+ECO_BUILD         := $(BUILD)/eco
+ECO_EQUIVALENCE   := $(realpath $(BUILD))/eco/equivalence
+
+ECO_BASE          ?= $(RESULTS)/6_final.odb
+ECO_CHANGES       ?= flow/eco_changes/buffer_pair.txt
+ECO_REFERENCE_GDS ?= $(FINAL)/$(TOP).gds
+ECO_LAYERS        ?= $(PLATFORM_DIR)/sg13g2.lyp
+
+# Pins whose setup (slow) and hold (fast) slack is read before and after
+ECO_TIMED_PINS    ?= _53884_/B1
+
+# The change starts from the released database in a variant of its own.
+# It names no file of the main flow as a prerequisite, so that it never
+# starts a stage of that flow.
+spare-eco:
+	@for file in $(ECO_BASE) $(ECO_BASE:.odb=.sdc) $(ECO_CHANGES) $(ECO_REFERENCE_GDS) $(ECO_LAYERS); do \
+	  [ -f "$$file" ] || { echo "FAIL spare-eco: missing $$file"; exit 1; }; \
+	done
+	@test -n "$(KLAYOUT_PYTHON)" || { echo "FAIL spare-eco: no Python with klayout (PYTHON_EXE)"; exit 1; }
+	rm -rf $(ECO_RESULTS) $(ECO_FLOW_REPORTS)
+	mkdir -p $(ECO_RESULTS) $(ECO_BUILD)
+	cp $(ECO_BASE) $(ECO_RESULTS)/5_route.odb
+	cp $(ECO_BASE:.odb=.sdc) $(ECO_RESULTS)/5_route.sdc
+	cp $(ECO_BASE:.odb=.sdc) $(ECO_RESULTS)/6_1_fill.sdc
+
+	ECO_INPUT=$(ECO_RESULTS)/5_route.odb ECO_OUTPUT=$(ECO_RESULTS)/6_1_fill.odb \
+	ECO_CHANGES=$(ECO_CHANGES) ECO_REPORTS=$(ECO_BUILD) \
+	PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF=$(TECH_LEF) \
+	  $(call layout_script,flow/spare_eco.tcl,$(ECO_BUILD)/spare_eco.log)
+	grep '^spare ECO' $(ECO_BUILD)/spare_eco.log
+
+# Refill and stream as the main flow's finish does
+	$(call fill_and_stream,$(ECO_VARIANT))
+	head -4 $(ECO_FLOW_REPORTS)/6_corner_timing.rpt
+
+	$(KLAYOUT_PYTHON) scripts/compare_base_layers.py $(ECO_RESULTS)/6_final.gds $(ECO_REFERENCE_GDS) \
+	  --layer-properties $(ECO_LAYERS) --top $(TOP) > $(ECO_BUILD)/base_layers.txt; \
+	  status=$$?; cat $(ECO_BUILD)/base_layers.txt; exit $$status
+
+	$(call prove_equivalence,$(RTL),$(ECO_RESULTS)/6_1_fill.functional.v,$(SYNTH_DIR)/stages,$(ECO_EQUIVALENCE))
+
+	rm -f $(ECO_BUILD)/endpoints.tsv
+	$(foreach pin,$(ECO_TIMED_PINS),printf 'setup\tslow\t%s\nhold\tfast\t%s\n' $(pin) $(pin) >> $(ECO_BUILD)/endpoints.tsv;)
+	$(call endpoint_slack,corners,$(ECO_BASE),$(ECO_BUILD),released)
+	$(call endpoint_slack,corners,$(ECO_RESULTS)/6_final.odb,$(ECO_BUILD),changed)
+	paste $(ECO_BUILD)/released.tsv $(ECO_BUILD)/changed.tsv | awk -F'\t' '{ printf "%s %s %s: %s ns released, %s ns changed\n", $$1, $$2, $$3, $$4, $$8 }'
