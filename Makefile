@@ -376,6 +376,26 @@ fill-timing: $(FINAL_DEF)
 	  unfilled=$(FILL_TIMING)/unfilled.tsv,$(FILL_TIMING)/unfilled/clock \
 	  filled=$(FILL_TIMING)/filled.tsv,$(FILL_TIMING)/filled/clock | tee $(FILL_TIMING)/table.txt
 
+# The layout tool's density fill with the kit's rules, TopMetal2 left out
+# and 10 um kept from the outline, on the routed database before fill: a
+# trial beside the flow's own fill, which prints the fill area of each
+# metal for both. It builds nothing that the flow reads.
+DENSITY_TRIAL := $(BUILD)/density_fill_trial
+
+.PHONY: density-fill-trial
+density-fill-trial: $(FINAL_DEF)
+	rm -rf $(DENSITY_TRIAL) && mkdir -p $(DENSITY_TRIAL)
+	python3 -c 'import json, sys; rules = json.load(open(sys.argv[1])); \
+	  del rules["layers"]["TopMetal2"]; \
+	  [layer.update(space_to_outline=10.0) for layer in rules["layers"].values()]; \
+	  json.dump(rules, open(sys.argv[2], "w"), indent=1)' \
+	  $(PLATFORM_DIR)/fill.json $(DENSITY_TRIAL)/rules.json
+	cp $(FILL_DIR)/base/unfilled/6_final.odb $(DENSITY_TRIAL)/trial.odb
+	TRIAL_DB=$(DENSITY_TRIAL)/trial.odb TRIAL_RULES=$(DENSITY_TRIAL)/rules.json \
+	TRIAL_OWN_RECTS=$(FILL_DIR)/base/fill_rects.txt \
+	  $(call layout_script,flow/density_fill_trial.tcl,$(DENSITY_TRIAL)/trial.log)
+	grep '^trial:' $(DENSITY_TRIAL)/trial.log | tee $(DENSITY_TRIAL)/summary.txt
+
 # Compares the final GDS with another build of the same layout, such as a
 # release run's. The GDS is written without date stamps, so the two files
 # must be equal byte for byte.
