@@ -15,6 +15,9 @@ ECO_CHANGES       ?= flow/eco_changes/buffer_pair.txt
 ECO_REFERENCE_GDS ?= $(FINAL)/$(TOP).gds
 ECO_LAYERS        ?= $(PLATFORM_DIR)/sg13g2.lyp
 
+# The change script; a copy stands in only to see a rule of it fail
+ECO_SCRIPT        ?= flow/spare_eco.tcl
+
 # Pins whose setup (slow) and hold (fast) slack is read before and after
 ECO_TIMED_PINS    ?= _53884_/B1
 
@@ -22,7 +25,7 @@ ECO_TIMED_PINS    ?= _53884_/B1
 # It names no file of the main flow as a prerequisite, so that it never
 # starts a stage of that flow.
 spare-eco:
-	@for file in $(ECO_BASE) $(ECO_BASE:.odb=.sdc) $(ECO_CHANGES) $(ECO_REFERENCE_GDS) $(ECO_LAYERS); do \
+	@for file in $(ECO_BASE) $(ECO_BASE:.odb=.sdc) $(ECO_CHANGES) $(ECO_SCRIPT) $(ECO_REFERENCE_GDS) $(ECO_LAYERS); do \
 	  [ -f "$$file" ] || { echo "FAIL spare-eco: missing $$file"; exit 1; }; \
 	done
 	@test -n "$(KLAYOUT_PYTHON)" || { echo "FAIL spare-eco: no Python with klayout (PYTHON_EXE)"; exit 1; }
@@ -35,7 +38,7 @@ spare-eco:
 	ECO_INPUT=$(ECO_RESULTS)/5_route.odb ECO_OUTPUT=$(ECO_RESULTS)/6_1_fill.odb \
 	ECO_CHANGES=$(ECO_CHANGES) ECO_REPORTS=$(ECO_BUILD) \
 	PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF=$(TECH_LEF) \
-	  $(call layout_script,flow/spare_eco.tcl,$(ECO_BUILD)/spare_eco.log)
+	  $(call layout_script,$(ECO_SCRIPT),$(ECO_BUILD)/spare_eco.log)
 	grep '^spare ECO' $(ECO_BUILD)/spare_eco.log
 
 # Refill and stream as the main flow's finish does
