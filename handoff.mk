@@ -141,7 +141,7 @@ $(HANDOFF_MODEL_SDC) $(HANDOFF_SDCS) &: $(HANDOFF_STAMP)/constraints.sum
 # ----------------------------------------------------------------------------
 
 HANDOFF_MODEL_SETTINGS = $(HANDOFF_VIEW_SETTINGS) $(foreach c,$(HANDOFF_CORNERS),$(LIBS_$(c)))
-$(eval $(call handoff_stamp,model,$(HANDOFF_DEF) flow/handoff_model.tcl,HANDOFF_MODEL_SETTINGS))
+$(eval $(call handoff_stamp,model,$(HANDOFF_DEF) flow/handoff_model.tcl flow/annotation.tcl,HANDOFF_MODEL_SETTINGS))
 
 $(HANDOFF)/$(TOP)_%.lib: $(HANDOFF)/$(TOP)_%.spef $(HANDOFF_MODEL_SDC) $(HANDOFF_STAMP)/model.sum
 	$(if $(LIBS_$*),,$(error no Liberty files for corner $*))
@@ -239,7 +239,7 @@ $(HANDOFF_WORK)/check.log: $(HANDOFF_LEF) $(HANDOFF_LIBS) $(HANDOFF_NETLIST) $(H
 # both with the functional constraints as the hand-off gives them.
 HANDOFF_PORT_SETTINGS = $(HANDOFF_VIEW_SETTINGS) $(value top_script) $(HANDOFF_TOP_MESSAGES) \
                         $(foreach c,$(HANDOFF_CORNERS),$(LIBS_$(c)))
-$(eval $(call handoff_stamp,ports,scripts/port_timing.tcl,HANDOFF_PORT_SETTINGS))
+$(eval $(call handoff_stamp,ports,scripts/port_timing.tcl flow/annotation.tcl,HANDOFF_PORT_SETTINGS))
 
 HANDOFF_PORT_SDC := $(HANDOFF)/sdc/$(notdir $(FLOW_SDC))
 

@@ -9,7 +9,8 @@ read_lef $::env(TECH_LEF)
 foreach lef $::env(CELL_LEFS) { read_lef $lef }
 read_def $::env(HANDOFF_DEF)
 read_spef $::env(HANDOFF_SPEF)
-report_parasitic_annotation
+source [file join [file dirname [info script]] annotation.tcl]
+report_annotation_open_spares_apart
 
 # The constraints come from a copy without driving cells. A driving cell
 # on clk would be counted into every arc of the model.

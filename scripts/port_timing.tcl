@@ -42,7 +42,8 @@ if { [info exists ::env(PORT_MODEL)] && $::env(PORT_MODEL) ne "" } {
   foreach lef $::env(CELL_LEFS) { read_lef $lef }
   read_def $::env(PORT_DEF)
   read_spef $::env(PORT_SPEF)
-  report_parasitic_annotation
+  source [file join [file dirname [info script]] .. flow annotation.tcl]
+  report_annotation_open_spares_apart
   set design "flat, [file tail $::env(PORT_SPEF)]"
 }
 
