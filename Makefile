@@ -396,6 +396,18 @@ density-fill-trial: $(FINAL_DEF)
 	  $(call layout_script,flow/density_fill_trial.tcl,$(DENSITY_TRIAL)/trial.log)
 	grep '^trial:' $(DENSITY_TRIAL)/trial.log | tee $(DENSITY_TRIAL)/summary.txt
 
+# A picture of the fill: Metal3's wires and fill in an 80 um window of the
+# logic, from the final GDS (runs/fill_metal3.png is made by it).
+FILL_PICTURE_WINDOW ?= 1400 900 1480 980
+FILL_PICTURE_LAYERS ?= Metal3
+
+.PHONY: fill-picture
+fill-picture: $(FINAL_DEF)
+	@test -n "$(KLAYOUT_PYTHON)" || { echo "FAIL fill-picture: no Python with klayout (PYTHON_EXE)"; exit 1; }
+	mkdir -p $(FINAL)
+	$(KLAYOUT_PYTHON) scripts/fill_picture.py $(FINAL)/$(TOP).gds $(PLATFORM_DIR)/sg13g2.lyp \
+	  $(FINAL)/fill_metal3.png $(FILL_PICTURE_WINDOW) $(FILL_PICTURE_LAYERS)
+
 # Compares the final GDS with another build of the same layout, such as a
 # release run's. The GDS is written without date stamps, so the two files
 # must be equal byte for byte.
