@@ -849,6 +849,96 @@ hold and 0.25 ns of setup, routes the changed nets again, repairs antennas
 and places fill. The targets at sign-off are 0.03 ns of hold and 0.2 ns of
 setup in every mode.
 
+8.6 Spare Cells
+---------------
+
+Spare cells let a logic fix found at chip level be made in the metal
+layers alone. They are added by the layout flow, not the RTL, in groups of
+the mix below, which covers a flop, the two-input gates, an AND-OR and an
+OR-AND term, a parity bit, a select and a repeater. Each cell is of the
+lowest drive, so that a spare can stand in any fanout-limited net of the
+spine without resizing.
+
+========  ================  ========  =========================================
+Kind      Cell              In group  Use
+========  ================  ========  =========================================
+sdff      sg13g2_sdfrbpq_1  2         scan flop with reset, held in reset
+nand2     sg13g2_nand2_1    2         two-input gate
+nor2      sg13g2_nor2_1     2         two-input gate
+aoi21     sg13g2_a21oi_1    1         AND-OR-invert term
+oai21     sg13g2_o21ai_1    1         OR-AND-invert term
+xor2      sg13g2_xor2_1     1         parity or compare bit
+mux2      sg13g2_mux2_1     1         select
+inv       sg13g2_inv_1      2         inverter, or a pair as a delay
+buf       sg13g2_buf_1      2         buffer
+icg       sg13g2_slgcp_1    1         clock gate, in the two groups nearest
+                                      the unit gates at the core centre
+tie       sg13g2_tielo      5 or 6    tie-low, at most 7 inputs each; 6 in
+                                      a group with a clock gate
+========  ================  ========  =========================================
+
+The core is cut into squares of 320 um, and every square that holds ten or
+more logic cells gets one group at the centroid of those cells, so groups
+follow the logic into the spine, the channels between the macros and the
+port rows. A group takes 232 um2 of spares and 36 um2 of ties. The squares
+give 43 groups and 11,623 um2, 1.5% of the logic cell area, which is the
+share that the count is set for (1 to 2%). The bound that the spare check
+holds is 320 um, one square, from any logic cell to the centroid of the
+nearest group.
+
+Every spare input is on a tie-low cell of its own group, every output is
+open, and the flops sit in reset. The spares are placed after the clock
+gates and before the clock tree, legalised once, and then fixed and marked
+do-not-touch, so that no later legalisation or repair moves, sizes or
+removes them. They are on no scan chain. Instances are named
+spare_gNN_KIND_n and their ties spare_gNN_tie_n, on nets spare_gNN_low_n.
+The clock checks and the 95% gating share count the flops of the design
+alone, because the spares' clock pins are tied. Power, drop and the
+hand-off views include the spares' leakage. Their use in a metal-only ECO
+is given in the integration notes.
+
+8.7 Fill
+--------
+
+The block is filled inside its outline on Activ, Metal1 to Metal5 and
+TopMetal1. TopMetal2 is the chip's. GatPoly needs no fill, because its
+density without fill is 23%, against a minimum of 15%. The fill is
+computed by the project's own script (scripts/fill_shapes.py) in tiles
+from the routed layout, as rectangles on the kit's filler datatype. The
+layout tool's density fill with the kit's fill rules for it, TopMetal2
+left out and 10 um kept from the outline, was tried on the same routed
+layout (``make density-fill-trial``, run r16): it added 1.07% on Metal1
+and 11.4 to 12.3% on Metal2 to Metal4, which leaves those layers at 24.7
+to 32.4%, under the kit's minimum of 35%, and it has no Activ fill and no
+keep-out around clock wires. The project's script reaches 38.7 to 47.2%
+on the same layers, so the flow uses it. It keeps the kit's fill spacings
+to drawn shapes, with these additions.
+
+============================  ==========================================
+Keep-out                      Reason
+============================  ==========================================
+10 um band at the die edge,   the chip's routes reach the pins and the
+metals                        taps there
+2 um band at the die edge,    keeps Activ fill off the outline
+Activ
+1 um from drawn metal         the rules allow 0.42 um, and the wider gap
+                              keeps the coupling to signals small
+2 um from clock wires         keeps the fill's load off the clock tree
+2 um around each macro        outside the SRAM layouts
+1 um around each cell, Activ  the kit's Activ keep-out rules
+============================  ==========================================
+
+Fill shapes on Activ and Metal1 to Metal5 are 1 to 5 um wide, with
+0.8 um slots between metal shapes, and on TopMetal1 5 to 10 um wide with
+3 um slots. The script's estimate of run r16 puts Activ at 37.4%, Metal1
+to Metal5 at 38.7 to 47.2% and TopMetal1 at 42.6%, each at least 2 points
+inside the kit's global bounds (Activ 35 to 55%, Metal1 to Metal5 35 to
+60%, TopMetal1 25 to 70%); the kit's density deck in sign-off is the
+reading (Uhuru-SME Integration Notes, section 5.4). The metal and TopMetal1 fill is written
+into the layout database, so that extraction in the flow, in sign-off and
+for the hand-off parasitics counts it. Activ has no layer in the database,
+so its fill is added to the GDS alone.
+
 9 Budgets
 =========
 
@@ -995,6 +1085,13 @@ check-clock    clock tree             insertion delay at every corner and the
 check-ir       IR and taps            drop at 1.25 times full load and the
                                       current through each tap
 check-outline  outline                outline ratio and utilization
+check-spares   spare cells            count by kind, each group's mix, ties and
+                                      open outputs, area share and the largest
+                                      distance to a group, against section 8.6
+spare-eco      metal-only change      the change rules, and the changed GDS's
+                                      layers below Metal1 equal to the released
+                                      GDS's (Uhuru-SME Integration Notes,
+                                      section 7.3)
 check-         floorplan              keep-outs, pin sides and heights, macro
 floorplan                             orientation, chains and routing layers,
                                       run in CI
