@@ -396,6 +396,40 @@ density-fill-trial: $(FINAL_DEF)
 	  $(call layout_script,flow/density_fill_trial.tcl,$(DENSITY_TRIAL)/trial.log)
 	grep '^trial:' $(DENSITY_TRIAL)/trial.log | tee $(DENSITY_TRIAL)/summary.txt
 
+# Worst setup and hold slack of every mode at the slow and fast corners, in
+# the three layouts of the fill timing, from the SPEFs that it wrote: the
+# fill-aware timing of each mode, since sign-off's own extraction does not
+# count the fill (runs/r16). It fails when the filled layout misses the
+# margins of the specification in any mode. Run after make fill-timing.
+FILL_MODES        := func mbist shift
+FILL_MODE_TABLE   := $(FILL_TIMING)/modes.tsv
+FILL_SETUP_MARGIN ?= 0.2
+FILL_HOLD_MARGIN  ?= 0.03
+
+# $(1) layout name, $(2) corner, $(3) mode, $(4) database, $(5) SPEF of the
+# corner, $(6) table, $(7) folder of the logs: one session, a line of the table
+define mode_slack
+MODE_LIBS="$(LIBS_$(2))" MODE_DB=$(4) MODE_SPEF=$(5) \
+	MODE_CONSTRAINTS=$(abspath $(dir $(FLOW_SDC))) \
+	MODE_NAME=$(3) MODE_CORNER=$(2) MODE_LAYOUT=$(1) MODE_OUT=$(6) \
+	  $(call layout_script,flow/mode_slack.tcl,$(7)/mode_$(1)_$(3)_$(2).log)
+
+endef
+
+fill_layout_db = $(if $(filter reference,$(1)),$(REFERENCE_BUILD)/flow/results/$(PLATFORM)/$(TOP)/base/6_final.odb,$(if $(filter unfilled,$(1)),$(FILL_DIR)/base/unfilled/6_final.odb,$(RESULTS)/6_final.odb))
+
+.PHONY: fill-modes
+fill-modes: $(FINAL_DEF)
+	@for layout in reference unfilled filled; do for corner in slow fast; do \
+	  [ -f $(FILL_TIMING)/$${layout}_$${corner}.spef ] \
+	    || { echo "FAIL fill-modes: no $(FILL_TIMING)/$${layout}_$${corner}.spef, run make fill-timing"; exit 1; }; \
+	done; done
+	rm -f $(FILL_MODE_TABLE)
+	$(foreach layout,reference unfilled filled,$(foreach corner,slow fast,$(foreach mode,$(FILL_MODES),$(call mode_slack,$(layout),$(corner),$(mode),$(call fill_layout_db,$(layout)),$(FILL_TIMING)/$(layout)_$(corner).spef,$(FILL_MODE_TABLE),$(FILL_TIMING)))))
+	python3 scripts/fill_modes.py $(FILL_MODE_TABLE) --layouts reference unfilled filled \
+	  --check filled --setup $(FILL_SETUP_MARGIN) --hold $(FILL_HOLD_MARGIN) > $(FILL_TIMING)/modes.txt; \
+	  status=$$?; cat $(FILL_TIMING)/modes.txt; exit $$status
+
 # A picture of the fill: Metal3's wires and fill in an 80 um window of the
 # logic, from the final GDS (runs/fill_metal3.png is made by it).
 FILL_PICTURE_WINDOW ?= 1400 900 1480 980

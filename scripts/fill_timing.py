@@ -28,18 +28,22 @@ def read_slacks(path):
 
 
 def read_latency(folder, corner):
-    """Largest and smallest insertion delay at the flops and macros of clk."""
+    """Largest and smallest insertion delay at the flops and macros of clk,
+    and the mean over the flops of clk."""
     path = Path(folder) / f"latency_{corner}.csv"
     values = []
+    flops = []
     for line in path.read_text().splitlines():
         if line.startswith("#") or line.startswith("pin,"):
             continue
         pin, kind, clock, latency = line.split(",")
         if clock == "clk" and kind in ("flop", "macro"):
             values.append(float(latency))
-    if not values:
+            if kind == "flop":
+                flops.append(float(latency))
+    if not values or not flops:
         sys.exit(f"{path}: no clk sinks")
-    return max(values), min(values)
+    return max(values), min(values), sum(flops) / len(flops)
 
 
 def main():
@@ -82,12 +86,12 @@ def main():
         print(f"{check:<6} {corner:<7} {label}: mean {sum(deltas) / len(deltas):+.3f} ns, "
               f"range {min(deltas):+.3f} to {max(deltas):+.3f} ns over {len(deltas)} endpoints")
     print()
-    print("Clock insertion delay and skew at the clk sinks (ns)")
-    print(f"{'corner':<7} {'layout':<10} {'largest':>8} {'smallest':>9} {'skew':>7}")
+    print("Clock insertion delay and skew at the clk sinks, and the mean at its flops (ns, late derate)")
+    print(f"{'corner':<7} {'layout':<10} {'largest':>8} {'smallest':>9} {'skew':>7} {'mean':>7}")
     for corner in ("slow", "fast"):
         for name, _, folder in layouts:
-            largest, smallest = read_latency(folder, corner)
-            print(f"{corner:<7} {name:<10} {largest:8.3f} {smallest:9.3f} {largest - smallest:7.3f}")
+            largest, smallest, mean = read_latency(folder, corner)
+            print(f"{corner:<7} {name:<10} {largest:8.3f} {smallest:9.3f} {largest - smallest:7.3f} {mean:7.3f}")
     return 0
 
 
