@@ -56,3 +56,12 @@ spare-eco:
 	$(call endpoint_slack,corners,$(ECO_BASE),$(ECO_BUILD),released)
 	$(call endpoint_slack,corners,$(ECO_RESULTS)/6_final.odb,$(ECO_BUILD),changed)
 	paste $(ECO_BUILD)/released.tsv $(ECO_BUILD)/changed.tsv | awk -F'\t' '{ printf "%s %s %s: %s ns released, %s ns changed\n", $$1, $$2, $$3, $$4, $$8 }'
+
+# The change closes against the layout tool's extraction, which counts the
+# fill, because sign-off's does not: every mode's worst slack at both
+# corners, and the margins of the specification on the changed layout.
+	rm -f $(ECO_BUILD)/modes.tsv
+	$(foreach corner,slow fast,$(foreach mode,$(FILL_MODES),$(call mode_slack,released,$(corner),$(mode),$(ECO_BASE),$(ECO_BUILD)/released_$(corner).spef,$(ECO_BUILD)/modes.tsv,$(ECO_BUILD))$(call mode_slack,changed,$(corner),$(mode),$(ECO_RESULTS)/6_final.odb,$(ECO_BUILD)/changed_$(corner).spef,$(ECO_BUILD)/modes.tsv,$(ECO_BUILD))))
+	python3 scripts/fill_modes.py $(ECO_BUILD)/modes.tsv --layouts released changed \
+	  --check changed --setup $(FILL_SETUP_MARGIN) --hold $(FILL_HOLD_MARGIN) > $(ECO_BUILD)/modes.txt; \
+	  status=$$?; cat $(ECO_BUILD)/modes.txt; exit $$status
