@@ -518,10 +518,11 @@ signoff: $(FINAL_DEF) $(FINAL)/$(TOP).png
 clean::
 	rm -rf $(SIGNOFF_OUT)
 
-# The kit's main and extra DRC rules on the final GDS, in sign-off
-# (signoff/uhuru_sme_decks.toml). The release run leaves the extra rules
-# out, as for any block over 10,000 cells; this run took 75 minutes
-# (runs/r10, section 7).
+# The kit's main and extra DRC rules and its density rules on the final
+# GDS, in sign-off (signoff/uhuru_sme_decks.toml). The release run leaves
+# the extra rules out, as for any block over 10,000 cells, and checks no
+# density; this run took 47 minutes on the filled layout (runs/r16,
+# section 4).
 .PHONY: signoff-decks
 signoff-decks: $(FINAL_DEF)
 	signoff run signoff/uhuru_sme_decks.toml --only drc --out $(SIGNOFF_OUT)/decks
