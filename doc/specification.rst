@@ -934,10 +934,18 @@ Fill shapes on Activ and Metal1 to Metal5 are 1 to 5 um wide, with
 to Metal5 at 38.7 to 47.2% and TopMetal1 at 42.6%, each at least 2 points
 inside the kit's global bounds (Activ 35 to 55%, Metal1 to Metal5 35 to
 60%, TopMetal1 25 to 70%); the kit's density deck in sign-off is the
-reading (Uhuru-SME Integration Notes, section 5.4). The metal and TopMetal1 fill is written
-into the layout database, so that extraction in the flow, in sign-off and
-for the hand-off parasitics counts it. Activ has no layer in the database,
-so its fill is added to the GDS alone.
+reading (Uhuru-SME Integration Notes, section 5.4).
+
+The metal and TopMetal1 fill is written into the layout database. The
+layout tool's extraction counts it there, so the flow's final timing, the
+project's power, drop and clock checks, the fill timing, the ECO stage and
+the hand-off parasitics see the fill, and sign-off's comparison of the GDS
+with the database covers the fill shapes as well. Sign-off's own
+extraction reads the same database and leaves the fill out (run r16): its
+timing, power and drop are those of the layout without fill, and the
+targets of section 9 with the fill are held by ``make fill-modes``, which
+times every mode with the layout tool's extraction. Activ has no layer in
+the database, so its fill is added to the GDS alone.
 
 9 Budgets
 =========
