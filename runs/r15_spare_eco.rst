@@ -135,6 +135,25 @@ from its own database as the flow's final report does, was::
    setup slow _53884_/B1: 5.1916 ns released, 4.9738 ns changed
    hold fast _53884_/B1: 0.3857 ns released, 0.4638 ns changed
 
+The stage was run once more in the same build, from 12:55 to 13:08, in
+the working tree of commit 24648e1, which adds the timing of every mode
+with the layout tool's extraction as its last step (sign-off's extraction
+leaves the fill out, r16). Every earlier step gave the same results as
+above, and the last step printed::
+
+   mode    check          released    changed       step
+   func    setup slow        0.958      0.958     +0.000
+   func    hold fast         0.082      0.082     +0.000
+   mbist   setup slow        0.958      0.958     +0.000
+   mbist   hold fast         0.082      0.082     +0.000
+   shift   setup slow        4.069      4.069     +0.000
+   shift   hold fast         0.082      0.082     +0.000
+   fill modes: PASS
+
+so the change keeps the margins of the specification (0.2 ns of setup at
+the slow corner and 0.03 ns of hold at the fast corner) in every mode
+with the fill counted.
+
 4 Checks Seen to Fail
 =====================
 

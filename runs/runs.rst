@@ -34,19 +34,27 @@ r10    e255425     extra DRC rules      --        --        --      --        0 
 r13    1610a56     sign-off, clean      +1.211    0.000     +0.100  0         0      792,693 um2
 r13    91f0f1f     release 1.1, clean   +1.211    0.000     +0.100  0         0      792,693 um2
 r14    a69f085     fill trial, DRC      --        --        --      --        1      --
+r15    6b5939a     metal-only ECO       --        --        --      --        0      --
+r16    6b5939a     closure, whole       +1.175    0.000     +0.079  0         0      802,342 um2
+r16    b46c1a7     release 1.2, clean   +1.175    0.000     +0.079  0         0      802,342 um2
+r16    b46c1a7     DRC decks, density   --        --        --      --        1      --
 =====  ==========  ===================  ========  ========  ======  ========  =====  ===========
 
 The records are r01_first_synthesis.rst, r02_bench_integration.rst,
 r03_placed_trial.rst, r04_mutants.rst, r05_first_full_pass.rst,
 r06_signoff.rst, r07_mutants.rst, r08_handoff.rst, r09_closure.rst,
 r10_extra_drc.rst, r11_release.rst, r12_closing.rst,
-r13_wide_fillers.rst and r14_fill_trial.rst. From r05 on, slack
-is sign-off's, with extracted parasitics and propagated clocks. Overflow is
+r13_wide_fillers.rst, r14_fill_trial.rst, r15_spare_eco.rst and
+r16_release_1_2.rst. From r05 on, slack
+is sign-off's, with extracted parasitics and propagated clocks; sign-off's
+extraction leaves the metal fill of r16 out, and the slack with fill is in
+r16, section 2. Overflow is
 the global router's, and DRC is the router's count after detailed routing,
 or for r10 the markers of the kit's extra-rule decks that finished in
 sign-off (seven of nine in the runs at 26f2be7 and 4388f00, eight of nine
 at 766a721, all nine at e255425) and of the project's own run of the
-kit's extra deck on tiles (make drc-tiles); for r14 the markers of
-sign-off's DRC with density on the trial's filled GDS. The sign-off figures of
-the closure run of r11 are recorded in signoff.csv by the command's
---record option.
+kit's extra deck on tiles (make drc-tiles); for r14 and the decks row of r16 the markers of
+sign-off's DRC with density on the filled GDS; for r15 the router's count
+on the changed nets. The sign-off figures of
+the closure run of r16 are recorded in signoff.csv by the command's
+--record option (those of r11 before it).
