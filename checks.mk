@@ -8,7 +8,7 @@ include tools/checks_tools.mk
 CHECKS_MAKEFILE := $(firstword $(MAKEFILE_LIST))
 
 .PHONY: check-own check-clock check-outline check-scan check-xprop check-mbist \
-        check-power check-ir check-spares
+        check-power check-ir check-spares check-fill-timing
 
 CHECKS := $(BUILD)/checks
 
@@ -140,6 +140,24 @@ check-spares:
 	$(call require,$(CHECK_DEF))
 	python3 scripts/check_spares.py --def $(CHECK_DEF) --lef $(CELL_LEFS) \
 	  --max-distance $(SPARE_MAX_DISTANCE) --area-share $(SPARE_AREA_SHARE) --gates $(SPARE_GATES)
+
+# ----------------------------------------------------------------------------
+#  Timing with fill
+# ----------------------------------------------------------------------------
+
+# Sign-off's extraction leaves the metal fill out, so every mode is timed
+# here at the slow and fast corners with the layout tool's extraction of
+# the filled database (the final report's SPEF of each corner), and held
+# to the margins of the specification (FILL_SETUP_MARGIN, FILL_HOLD_MARGIN).
+CHECK_FILL_DB := $(RESULTS)/6_final.odb
+
+check-fill-timing:
+	$(call require,$(CHECK_FILL_DB) $(CHECK_FILL_DB:.odb=_slow.spef) $(CHECK_FILL_DB:.odb=_fast.spef))
+	rm -rf $(CHECK_OUT)/fill_timing && mkdir -p $(CHECK_OUT)/fill_timing
+	$(foreach corner,slow fast,$(foreach mode,$(FILL_MODES),$(call mode_slack,filled,$(corner),$(mode),$(CHECK_FILL_DB),$(CHECK_FILL_DB:.odb=_$(corner).spef),$(CHECK_OUT)/fill_timing/modes.tsv,$(CHECK_OUT)/fill_timing)))
+	python3 scripts/fill_modes.py $(CHECK_OUT)/fill_timing/modes.tsv --layouts filled \
+	  --check filled --setup $(FILL_SETUP_MARGIN) --hold $(FILL_HOLD_MARGIN) > $(CHECK_OUT)/fill_timing/modes.txt; \
+	  status=$$?; grep -E '^(PASS|FAIL)|^fill modes' $(CHECK_OUT)/fill_timing/modes.txt; exit $$status
 
 # ----------------------------------------------------------------------------
 #  Scan shift
@@ -282,7 +300,7 @@ check-ir: $(CHECK_OUT)/power/full_load/power.json
 #  All checks
 # ----------------------------------------------------------------------------
 
-OWN_CHECKS := check-clock check-outline check-spares check-scan check-xprop check-mbist check-power check-ir
+OWN_CHECKS := check-clock check-outline check-spares check-fill-timing check-scan check-xprop check-mbist check-power check-ir
 
 # Every check runs, whatever the ones before it gave
 check-own:

@@ -1096,6 +1096,10 @@ check-outline  outline                outline ratio and utilization
 check-spares   spare cells            count by kind, each group's mix, ties and
                                       open outputs, area share and the largest
                                       distance to a group, against section 8.6
+check-fill-    timing with fill       worst setup at the slow corner and hold
+timing                                at the fast corner of every mode with the
+                                      layout tool's extraction, which counts
+                                      the fill, against 0.2 and 0.03 ns
 spare-eco      metal-only change      the change rules, and the changed GDS's
                                       layers below Metal1 equal to the released
                                       GDS's (Uhuru-SME Integration Notes,
