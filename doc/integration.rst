@@ -543,9 +543,9 @@ equal to the RTL, and the worst slacks at both corners did not move. The
 stage took 13 minutes, most of it the fill. A copy of the released GDS
 with one cell moved by 0.48 um failed the front-end comparison, and the
 stage failed on each of ten bad change lists and script copies. Sign-off's
-DRC and LVS were not run on the changed GDS; for a change that goes to
-the chip, run ``make signoff-decks`` and sign-off's LVS on it as on the
-release.
+DRC and LVS were not run on the changed GDS, and the stage does not run
+them: a change that goes to the chip needs them on its GDS, as the
+release had.
 
 Once a spare is taken into use, the spare check (``make check-spares``)
 fails on it by design, because its pins leave the tie nets; in run r15 it
