@@ -11,7 +11,8 @@ and fill on Activ, Metal1 to Metal5 and TopMetal1 (section 8.7) to the
 layout of release 1.1. The RTL, the constraints and the floorplan are
 unchanged. This record holds the closure run, which wrote the new record
 of figures, the measurements of the fill's effect, the release run from a
-clean checkout, and the run of every DRC deck with the density rules. All
+clean checkout, the run of every DRC deck with the density rules, and the
+closing clean-checkout run at the commit of release 1.2. All
 runs were made on 2026-12-21 on four threads, with eight jobs for the
 fill.
 
@@ -262,7 +263,51 @@ TopMetal2 area is 9,600 um2, the ten taps. The pending row's reason was
 worded "about 0.15%" during this run and was then given the deck's
 figure, with the key unchanged.
 
-5 Checks Seen to Fail
+5 Closing Run at 7e4e5df
+========================
+
+Commit 7e4e5df adds to b46c1a7 the own check of the timing with fill
+(``check-fill-timing``, in check-own), the targets ``fill-modes`` and
+``fill-picture``, the ECO stage's mode timing, the pending row's measured
+figure and documents; it changes no RTL, constraint, flow script or
+release configuration. It was cloned beside the lock into a fresh folder,
+with an empty build folder and an empty HOME, and plain ``make signoff``
+ran from 13:16 to 14:06 on four threads and eight fill jobs, beside a CI
+run. Its closing lines were::
+
+   PASS  lvs          12 of 12 items passed, 1692 s
+   PASS  drc          3 of 3 items passed, 1693 s
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+           note: density was not checked
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS uhuru_sme: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   fill modes: PASS
+   own checks: 9 passed, 0 failed
+   handoff: PASS
+   models: PASS
+   netlist check: PASS
+   power figures: PASS
+   check_spares: PASS
+
+The own check of the timing with fill printed, among its lines::
+
+   PASS filled func setup slow: +0.958 ns, at least +0.200 ns, at u_clock_reset.u_ingest_gate.u_cell/GATE
+   PASS filled func hold fast: +0.082 ns, at least +0.030 ns, at u_tap.g_status_sync[8].u_sync.data_out$_DFF_PN0_/D
+   PASS filled shift setup slow: +4.069 ns, at least +0.200 ns, at u_search_core.u_candidate_tracker.g_store[1].u_sram.u_macro/A_BIST_EN
+
+and mbist equal to func. All 117 figures of sign-off's report equal those
+of the run at b46c1a7 but the RTL simulation's time (3.99 s against
+4.47 s). The hand-off manifest names 7e4e5df and its SHA-256 sums equal
+those of the run at b46c1a7. The final DEF equals the closure build's, and
+so does the GDS (``make compare-gds``: PASS, 110,831,298 bytes), so the
+decks run of section 4 holds for it too. Release 1.2 is commit 7e4e5df.
+CI (``.ci/run`` in a fresh clone with an empty HOME) passed at 75233f3 and
+at 7e4e5df, its test step taking 287 s and 250 s.
+
+6 Checks Seen to Fail
 =====================
 
 * The spare check on the DEF of the ECO variant of r15 failed with four
@@ -279,8 +324,12 @@ figure, with the key unchanged.
   cell moved by 0.48 um (``FAIL compare-gds: the files differ``).
 * The fill picture exited with 1 on a missing GDS and on an unknown layer
   name.
+* The mode table (``scripts/fill_modes.py``) exited with 1 with a setup
+  margin of 1.0 ns, on a table with a missing line and on a slack that is
+  not a number; ``make check-fill-timing`` failed with a hold margin of
+  0.1 ns and on a missing database.
 
-6 Not Run
+7 Not Run
 =========
 
 * Sign-off's DRC and LVS on the ECO stage's changed GDS (r15).

@@ -36,8 +36,9 @@ r13    91f0f1f     release 1.1, clean   +1.211    0.000     +0.100  0         0 
 r14    a69f085     fill trial, DRC      --        --        --      --        1      --
 r15    6b5939a     metal-only ECO       --        --        --      --        0      --
 r16    6b5939a     closure, whole       +1.175    0.000     +0.079  0         0      802,342 um2
-r16    b46c1a7     release 1.2, clean   +1.175    0.000     +0.079  0         0      802,342 um2
-r16    b46c1a7     DRC decks, density   --        --        --      --        1      --
+r16    b46c1a7     release run, clean   +1.175    0.000     +0.079  0         0      802,342 um2
+r16    6b5939a     DRC decks, density   --        --        --      --        1      --
+r16    7e4e5df     release 1.2, clean   +1.175    0.000     +0.079  0         0      802,342 um2
 =====  ==========  ===================  ========  ========  ======  ========  =====  ===========
 
 The records are r01_first_synthesis.rst, r02_bench_integration.rst,
