@@ -17,6 +17,22 @@ export SRAM_LIB_DIR := $(realpath $(FLOW_DIR)/lib)
 include flow/config.mk
 include tools/tools.mk
 
+# ----------------------------------------------------------------------------
+#  Speed grades
+# ----------------------------------------------------------------------------
+
+# One layout serves two grades of clk, 103 MHz and 120 MHz. It is closed at
+# the faster one: every step of the flow reads the constraints with its
+# period (constraints/grade.sdc). GRADE picks the grade of the own checks
+# and of the hand-off's figures, and sign-off has a configuration for each.
+GRADES           := 103 120
+GRADE_PERIOD_103 := 9.708
+GRADE_PERIOD_120 := 8.333
+FLOW_GRADE       := 120
+GRADE            ?= $(FLOW_GRADE)
+$(if $(GRADE_PERIOD_$(GRADE)),,$(error GRADE is $(GRADE), not one of $(GRADES)))
+export CORE_PERIOD_NS := $(GRADE_PERIOD_$(FLOW_GRADE))
+
 .PHONY: all synth floorplan place equivalence check-floorplan picture clean
 .PHONY: cts route eco finish gds final latency-cts latency
 all: place check-floorplan picture
@@ -66,7 +82,7 @@ $(shell mkdir -p $(STAMPS))
 SYNTH_DIR := $(FLOW_DIR)/synth
 NETLIST   := $(SYNTH_DIR)/$(TOP).v
 
-SYNTH_SETTINGS = $(TOP) $(SLOW_LIBS) $(DONT_USE) $(value synthesize)
+SYNTH_SETTINGS = $(TOP) $(SLOW_LIBS) $(DONT_USE) $(CORE_PERIOD_NS) $(value synthesize)
 $(eval $(call content_stamp,synth,$(RTL) $(SDC_FILES) tools/synth.tcl,SYNTH_SETTINGS))
 
 $(NETLIST): $(STAMPS)/synth.sum
@@ -88,7 +104,7 @@ PLACE_SCRIPTS     := flow/scan_stitch.tcl flow/padding.tcl
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(FLOW_DIR)) \
-       FLOW_SDC=$(abspath $(FLOW_SDC)) $(LAYOUT_EXE)
+       FLOW_SDC=$(abspath $(FLOW_SDC)) CORE_PERIOD_NS=$(CORE_PERIOD_NS) $(LAYOUT_EXE)
 
 $(eval $(call content_stamp,floorplan,$(FLOORPLAN_SCRIPTS) $(SDC_FILES),ORFS))
 $(eval $(call content_stamp,place,$(PLACE_SCRIPTS),ORFS))
@@ -113,7 +129,7 @@ floorplan: $(RESULTS)/2_floorplan.odb
 PLACED     := $(FLOW_DIR)/placed
 PLACED_DEF := $(PLACED)/$(TOP).def
 
-REPORT_SETTINGS = $(SLOW_LIBS) $(value layout_script)
+REPORT_SETTINGS = $(SLOW_LIBS) $(CORE_PERIOD_NS) $(value layout_script)
 $(eval $(call content_stamp,report,flow/report_place.tcl flow/check_grid.tcl $(SDC_FILES),REPORT_SETTINGS))
 
 $(PLACED_DEF): $(RESULTS)/3_place.odb $(STAMPS)/report.sum
@@ -161,7 +177,7 @@ equivalence: $(FLOW_DIR)/equivalence.pass
 # ----------------------------------------------------------------------------
 
 CTS_SCRIPTS := flow/stack.tcl flow/pre_cts.tcl flow/clock_gates.tcl flow/spares.tcl \
-               flow/post_cts.tcl flow/sram_advance.tcl \
+               flow/post_cts.tcl flow/sram_advance.tcl flow/clock_offsets.tcl \
                flow/corner_rc.tcl flow/padding.tcl
 
 $(eval $(call content_stamp,cts,$(CTS_SCRIPTS) $(SDC_FILES),ORFS))
@@ -193,7 +209,7 @@ route: $(RESULTS)/5_3_fillcell.odb
 
 ECO_DIR := $(FLOW_DIR)/eco
 
-ECO_SETTINGS = $(SLOW_LIBS) $(LIBS_fast) $(value layout_script)
+ECO_SETTINGS = $(SLOW_LIBS) $(LIBS_fast) $(CORE_PERIOD_NS) $(value layout_script)
 $(eval $(call content_stamp,eco,flow/eco.tcl flow/corner_rc.tcl flow/padding.tcl flow/config.mk $(SDC_FILES),ECO_SETTINGS))
 
 $(RESULTS)/5_4_eco.odb: $(RESULTS)/5_3_fillcell.odb $(STAMPS)/eco.sum
@@ -302,7 +318,7 @@ LIBS_slow := $(SLOW_LIBS)
 LIBS_typ  := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(ADDITIONAL_TYP_LIBS)
 LIBS_fast := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(ADDITIONAL_FAST_LIBS)
 
-LATENCY_SETTINGS = $(LIBS_slow) $(LIBS_typ) $(LIBS_fast) $(value layout_script)
+LATENCY_SETTINGS = $(LIBS_slow) $(LIBS_typ) $(LIBS_fast) $(CORE_PERIOD_NS) $(value layout_script)
 $(eval $(call content_stamp,latency,flow/clock_latency.tcl $(SDC_FILES),LATENCY_SETTINGS))
 
 # $(1) stage, $(2) corner
@@ -484,7 +500,7 @@ clean::
 SIGNOFF_CONFIG := signoff/uhuru_sme.toml
 SIGNOFF_OUT    := $(BUILD)/signoff
 
-.PHONY: cases cases-check bench early signoff ci
+.PHONY: cases cases-check bench early signoff ci grade-files grade-files-check
 
 cases:
 	python3 tests/gen_cases.py
@@ -492,6 +508,14 @@ cases:
 cases-check:
 	python3 model/uhuru_model.py --self-test
 	python3 tests/gen_cases.py --check
+
+# The 120 MHz grade's limits and design file, written from the 103 MHz
+# ones (scripts/grade_files.py); the check fails on any other difference
+grade-files:
+	python3 scripts/grade_files.py
+
+grade-files-check:
+	python3 scripts/grade_files.py --check
 
 # Testbench on the RTL, with coverage and mutants
 bench:
@@ -503,7 +527,7 @@ early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(SIGNOFF_OUT)/early
 
 # Checks of every landing
-ci: cases-check bench place check-floorplan equivalence early
+ci: cases-check grade-files-check bench place check-floorplan equivalence early
 
 # Every check on the routed design with the release bars, then the
 # project's own checks and the hand-off views, which run even when

@@ -34,9 +34,9 @@ set_timing_derate -late  1.05 -net_delay
 #  Crossings between clk and tck
 # --------------------------------------------------------------------------
 
-# Bound on crossings, asynchronous inputs and the BIST select net. It stays
-# at the functional period in scan shift as well.
-set core_period 9.708
+# Bound on crossings, asynchronous inputs and the BIST select net: one core
+# period of the speed grade (grade.sdc). It stays at the functional period
+# in scan shift as well.
 
 # clk and tck are asynchronous and every signal between them passes a
 # two-flop synchronizer. The path into the first stage is bounded to one

@@ -9,7 +9,9 @@ if {![file exists [file join $constraints clocks.sdc]] && [info exists ::env(SDC
     set constraints [file dirname [file normalize $::env(SDC_FILE)]]
 }
 
-set clk_period   9.708
+source [file join $constraints grade.sdc]
+
+set clk_period   $core_period
 set west_budget  3.9
 set east_budget  4.9
 

@@ -4,7 +4,9 @@
 
 set constraints [file dirname [file normalize [info script]]]
 
-set clk_period   9.708
+source [file join $constraints grade.sdc]
+
+set clk_period   $core_period
 set west_budget  3.9
 set east_budget  4.9
 

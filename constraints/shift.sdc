@@ -4,6 +4,8 @@
 
 set constraints [file dirname [file normalize [info script]]]
 
+source [file join $constraints grade.sdc]
+
 # Every port is held to 40% of the shift period, as the test pins are
 set clk_period   40.0
 set west_budget  [expr {0.4 * $clk_period}]

@@ -1,8 +1,8 @@
 # ==========================================================================
-#  uhuru_sme.toml   sign-off configuration of the shape-match engine
+#  uhuru_sme.toml   sign-off configuration of the 103 MHz grade
 # ==========================================================================
 
-include = "signoff/uhuru_sme.limits.toml"
+include = ["signoff/uhuru_sme.limits.toml", "signoff/uhuru_sme.block.toml"]
 design  = "design.json"
 
 # --------------------------------------------------------------------------
@@ -15,93 +15,22 @@ def   = "build/flow/final/uhuru_sme.def"
 gds   = "build/flow/final/uhuru_sme.gds"
 
 # --------------------------------------------------------------------------
-#  Decks
-# --------------------------------------------------------------------------
-
-# The block has over 10,000 cells, so DRC runs the main deck alone, as a
-# release run does; the extra rules took over 85 minutes in run r05.
-[decks]
-extra_rules = false
-
-# --------------------------------------------------------------------------
 #  Modes
 # --------------------------------------------------------------------------
 
+# The constraints take the core period of the grade, 9.708 ns (103 MHz),
+# from CORE_PERIOD_NS (constraints/grade.sdc).
 [[mode]]
 name = "func"
 sdc  = ["constraints/func.sdc"]
+vars = { CORE_PERIOD_NS = "9.708" }
 
 [[mode]]
 name = "mbist"
 sdc  = ["constraints/mbist.sdc"]
+vars = { CORE_PERIOD_NS = "9.708" }
 
 [[mode]]
 name = "shift"
 sdc  = ["constraints/shift.sdc"]
-
-# --------------------------------------------------------------------------
-#  Macros
-# --------------------------------------------------------------------------
-
-[[macro]]
-name  = "RM_IHPSG13_1P_512x64_c2_bm_bist"
-model = ["tb/sram_macro_model.sv", "tb/RM_IHPSG13_1P_512x64_c2_bm_bist.sv"]
-
-[[macro]]
-name  = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
-model = ["tb/sram_macro_model.sv", "tb/RM_IHPSG13_1P_1024x64_c2_bm_bist.sv"]
-
-[[macro]]
-name  = "RM_IHPSG13_1P_256x48_c2_bm_bist"
-model = ["tb/sram_macro_model.sv", "tb/RM_IHPSG13_1P_256x48_c2_bm_bist.sv"]
-
-# --------------------------------------------------------------------------
-#  Power workload
-# --------------------------------------------------------------------------
-
-[power]
-workload = "test=workload"
-mode     = "func"
-from_ns  = "full_load_start_ns"
-to_ns    = "full_load_end_ns"
-
-# --------------------------------------------------------------------------
-#  Clock-domain crossings
-# --------------------------------------------------------------------------
-
-[[crossing]]
-scheme = "reset"
-from   = ["rst_n"]
-modes  = ["func", "mbist"]
-reason = "Core reset. It asserts asynchronously and is released through the two-flop reset synchronizer in clock_reset."
-
-[[crossing]]
-scheme = "other"
-from   = ["rst_n"]
-modes  = ["shift"]
-reason = "test_mode selects rst_n around the reset synchronizer, so that the tester drives every flop's reset from the pin. The tester holds rst_n high through shift and capture."
-
-[[crossing]]
-scheme = "other"
-from   = ["trst_n"]
-reason = "trst_n resets the TAP flops directly and asynchronously, without a synchronizer, as IEEE 1149.1 provides. tms must be high while trst_n rises, so the state machine stays in Test-Logic-Reset and no TAP flop changes on the first rising tck after the release."
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_tap.bist_request", "u_tap.bist_groups"]
-reason = "BIST_CONTROL REQUEST and GROUPS into clk, one two-flop synchronizer a bit in mbist. The controller takes GROUPS one cycle after it sees the synchronized REQUEST rise, when every bit has settled."
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_mbist.bist_running", "u_mbist.bist_done", "u_search_core.*.u_collar.fail"]
-reason = "BIST_STATUS into tck, one two-flop synchronizer a bit in the TAP. FAIL and DONE are static once RUNNING has fallen, which is when the status is read."
-
-# --------------------------------------------------------------------------
-#  Inserted scan
-# --------------------------------------------------------------------------
-
-[[inserted]]
-hold   = { scan_en = 0 }
-ports  = ["scan_in*", "scan_out*"]
-stage  = "layout"
-reason = "Eight scan chains are stitched by location after the first global placement. The RTL ties scan_out low and leaves scan_in unread."
+vars = { CORE_PERIOD_NS = "9.708" }
