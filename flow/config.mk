@@ -96,9 +96,22 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_SCRIPTS)post_cts.tcl
 export CONSTRAINTS_SDC        = $(FLOW_SDC)
 
-# Hold into the SRAMs at the fast corner needs its own margin
+# The model SRAMs' read access, about 7.7 ns of the 120 MHz grade's
+# 8.333 ns at the slow corner, needs their clock this far (ns) ahead of
+# their capture flops; their address, enable and clock-gate inputs give
+# up the same time (flow/sram_advance.tcl).
+export SRAM_CLOCK_ADVANCE = 0.7
+
+# The result stream's registers take m_axis_tready after its 4.9 ns budget
+# and 64 enables' worth of buffering, and their outputs have over 2 ns to
+# spare at 120 MHz: their gate's clock comes this much later (gate=ns,
+# flow/clock_offsets.tcl), within the port registers' 0.5 ns of the mean.
+export CLOCK_GATE_OFFSETS = u_clock_reset.u_result_gate.u_cell=0.3
+
+# Hold into the SRAMs at the fast corner needs its own margin. Setup is
+# repaired with margin for the fill and for sign-off's extraction.
 export HOLD_SLACK_MARGIN  = 0.1
-export SETUP_SLACK_MARGIN = 0.0
+export SETUP_SLACK_MARGIN = 0.2
 
 # ----------------------------------------------------------------------------
 #  Routing
@@ -120,8 +133,10 @@ export POST_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)final_timing.tcl
 
 # Margins that the routed design must show at sign-off's parasitics. Hold
 # carries 0.02 ns over the 0.03 ns target, because the ECO's extraction
-# read hold 0.004 ns better than sign-off's on the same layout.
-export ECO_SETUP_MARGIN = 0.25
+# read hold 0.004 ns better than sign-off's on the same layout. Setup
+# carries 0.2 ns over its target for the fill, which sign-off's
+# extraction leaves out and which took up to 0.16 ns in release 1.2.
+export ECO_SETUP_MARGIN = 0.4
 export ECO_HOLD_MARGIN  = 0.05
 
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5

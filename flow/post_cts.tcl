@@ -72,6 +72,12 @@ estimate_parasitics -placement
 source [file join [file dirname [info script]] sram_advance.tcl]
 
 # ----------------------------------------------------------------------------
+#  Later clocks behind chosen gates
+# ----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] clock_offsets.tcl]
+
+# ----------------------------------------------------------------------------
 #  Repair
 # ----------------------------------------------------------------------------
 

@@ -4,12 +4,12 @@
 
 # The model SRAM read is the longest path, so each model bank's clock is
 # taken from higher up its branch of the tree, for as long as it stays
-# within 0.3 ns ahead of its capture flops. Below the bank's clock gate the
+# within SRAM_CLOCK_ADVANCE (ns, flow/config.mk) ahead of its capture flops. Below the bank's clock gate the
 # SRAM pins move up, above it the gate's own clock input does. No other
 # clock gate is passed and only nets of the same polarity are taken, so the
 # gating is unchanged. A bank that the tree clocks too early gets buffers
 # in front of its gate instead, because its inputs pay for the lead.
-set advance_limit 0.3
+set advance_limit $::env(SRAM_CLOCK_ADVANCE)
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
