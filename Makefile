@@ -348,7 +348,7 @@ latency: $(LATENCY)/6_final.rpt
 # the stock final report reads it and per corner. SIGNOFF_TIMING names a
 # sign-off run with timing on this same layout.
 CORRELATION    := $(FLOW_DIR)/correlation
-SIGNOFF_TIMING ?= $(BUILD)/signoff/full
+SIGNOFF_TIMING ?= $(BUILD)/signoff/full_$(FLOW_GRADE)
 
 # $(1) method, and optionally $(2) database, $(3) folder, $(4) name
 define endpoint_slack
@@ -370,11 +370,13 @@ correlation: $(FINAL_DEF)
 
 # Timing of the filled layout against the same layout without fill and
 # against a reference build (REFERENCE_BUILD, the build folder of another
-# commit after make final check-clock): slack at the worst endpoints of
+# commit after make final check-clock, whose clock check REFERENCE_CLOCK
+# names, for release 1.2's build checks/final/clock): slack at the worst endpoints of
 # sign-off's func reports, each layout extracted from its own database as
 # the corners method does, and insertion delay and skew of the clock check.
 FILL_TIMING     := $(BUILD)/fill_timing
 REFERENCE_BUILD ?=
+REFERENCE_CLOCK ?= $(REFERENCE_BUILD)/checks/final_$(FLOW_GRADE)/clock
 
 .PHONY: fill-timing
 fill-timing: $(FINAL_DEF)
@@ -388,7 +390,7 @@ fill-timing: $(FINAL_DEF)
 	  CHECK_OUT=$(FILL_TIMING)/unfilled > $(FILL_TIMING)/unfilled_clock.log
 	$(MAKE) --no-print-directory check-clock CHECK_OUT=$(FILL_TIMING)/filled > $(FILL_TIMING)/filled_clock.log
 	python3 scripts/fill_timing.py $(FILL_TIMING)/endpoints.tsv \
-	  reference=$(FILL_TIMING)/reference.tsv,$(REFERENCE_BUILD)/checks/final/clock \
+	  reference=$(FILL_TIMING)/reference.tsv,$(REFERENCE_CLOCK) \
 	  unfilled=$(FILL_TIMING)/unfilled.tsv,$(FILL_TIMING)/unfilled/clock \
 	  filled=$(FILL_TIMING)/filled.tsv,$(FILL_TIMING)/filled/clock | tee $(FILL_TIMING)/table.txt
 
@@ -497,8 +499,12 @@ clean::
 #  Model, cases and sign-off
 # ----------------------------------------------------------------------------
 
-SIGNOFF_CONFIG := signoff/uhuru_sme.toml
-SIGNOFF_OUT    := $(BUILD)/signoff
+# One configuration for each speed grade; GRADE picks the one that the
+# bench and early runs take
+SIGNOFF_CONFIG_103 := signoff/uhuru_sme.toml
+SIGNOFF_CONFIG_120 := signoff/uhuru_sme_120.toml
+SIGNOFF_CONFIG     := $(SIGNOFF_CONFIG_$(GRADE))
+SIGNOFF_OUT        := $(BUILD)/signoff
 
 .PHONY: cases cases-check bench early signoff ci grade-files grade-files-check
 
@@ -522,22 +528,29 @@ bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants \
 	  --out $(SIGNOFF_OUT)/bench
 
-# Constraints and taps of every mode on the placed design
+# Constraints and taps of every mode on the placed design, at each grade
 early: $(PLACED_DEF)
-	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(SIGNOFF_OUT)/early
+	$(foreach g,$(GRADES),signoff run $(SIGNOFF_CONFIG_$(g)) --early $(PLACED_DEF) \
+	  --out $(SIGNOFF_OUT)/early_$(g)$(newline))
 
 # Checks of every landing
 ci: cases-check grade-files-check bench place check-floorplan equivalence early
 
-# Every check on the routed design with the release bars, then the
-# project's own checks and the hand-off views, which run even when
-# sign-off fails. The closure run adds --record to SIGNOFF_ARGS.
+# Every check on the routed design with the release bars at both grades,
+# side by side, then the project's own checks of both grades and the
+# hand-off views, which run even when sign-off fails. The closure run adds
+# --record to SIGNOFF_ARGS; the runs start a minute apart, because both
+# write runs/signoff.csv at their end.
 SIGNOFF_ARGS ?= --release
 
 signoff: $(FINAL_DEF) $(FINAL)/$(TOP).png
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/full; status=$$?; \
-	  $(MAKE) --no-print-directory check-own || status=1; \
-	  $(MAKE) --no-print-directory handoff || status=1; exit $$status
+	mkdir -p $(SIGNOFF_OUT)
+	status=0; \
+	$(foreach g,$(GRADES),signoff run $(SIGNOFF_CONFIG_$(g)) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/full_$(g) \
+	  > $(SIGNOFF_OUT)/full_$(g).log 2>&1 & pid_$(g)=$$!; sleep 60; ) \
+	$(foreach g,$(GRADES),wait $$pid_$(g) || status=1; echo "sign-off at $(g) MHz:"; cat $(SIGNOFF_OUT)/full_$(g).log; ) \
+	$(MAKE) --no-print-directory check-grades || status=1; \
+	$(MAKE) --no-print-directory handoff || status=1; exit $$status
 
 clean::
 	rm -rf $(SIGNOFF_OUT)
