@@ -7,7 +7,7 @@ include tools/checks_tools.mk
 # The file that make was started with, which includes this one
 CHECKS_MAKEFILE := $(firstword $(MAKEFILE_LIST))
 
-.PHONY: check-own check-clock check-outline check-scan check-xprop check-mbist \
+.PHONY: check-own check-grades check-clock check-outline check-scan check-xprop check-mbist \
         check-power check-ir check-spares check-fill-timing
 
 CHECKS := $(BUILD)/checks
@@ -32,8 +32,20 @@ CHECK_SPEF    ?= $(FLOW_DIR)/final/$(TOP).spef
 endif
 
 CHECK_SDC  := constraints/func.sdc
-CHECK_OUT  := $(CHECKS)/$(CHECK_DESIGN)
 CHECK_LEFS  = $(TECH_LEF) $(CELL_LEFS)
+
+# ----------------------------------------------------------------------------
+#  Speed grade
+# ----------------------------------------------------------------------------
+
+# Every grade is checked on the one layout, into a folder of its own. The
+# Makefile exports the flow grade's period to every recipe, so each command
+# that reads the constraints is given the checked grade's period in front of
+# it, and each bench whose result depends on the clock runs at that period.
+CHECK_PERIOD_NS := $(GRADE_PERIOD_$(GRADE))
+CHECK_GRADE_ENV := CORE_PERIOD_NS=$(CHECK_PERIOD_NS)
+CHECK_BENCH_CLK := +period_ns=$(CHECK_PERIOD_NS)
+CHECK_OUT       := $(CHECKS)/$(CHECK_DESIGN)_$(GRADE)
 
 # The checks never name a file of the flow as a prerequisite, so that they
 # start no stage of it. A checksum of the inputs, renewed on every run,
@@ -60,20 +72,26 @@ define newline
 
 endef
 
-# A run passes on exit status 0 and a closing line with no failure.
-# $(1) folder of the run, $(2) word that opens the bench's closing line
+# A run passes on exit status 0 and a closing line with no failure. A
+# bench that takes the grade's clock must also say that it ran at it.
+# $(1) folder of the run, $(2) word that opens the bench's closing line,
+# $(3) clk period of the run, for a bench that takes one
 define run_passed
 [ "$$(cat $(1)/exit_status 2>/dev/null)" = 0 ] && \
-grep -qE '^$(2): [0-9]+ passed, 0 failed$$' $(1)/simulation.log
+grep -qE '^$(2): [0-9]+ passed, 0 failed$$' $(1)/simulation.log \
+$(if $(3),&& grep -qE 'clk period $(subst .,\.,$(3)) ns$$' $(1)/simulation.log)
 endef
 
-# $(1) folder of the run, $(2) word that opens the bench's closing line
+# $(1) folder of the run, $(2) word that opens the bench's closing line,
+# $(3) clk period of the run, for a bench that takes one
 define bench_verdict
 	@grep -E '^(PASS|FAIL) ' $(1)/simulation.log || true
-	@if $(call run_passed,$(1),$(2)); then \
+	@if $(call run_passed,$(1),$(2),$(3)); then \
 	  grep -E '^$(2): [0-9]+ passed, [0-9]+ failed$$' $(1)/simulation.log; \
 	else \
 	  grep -vE '^(PASS|FAIL) |^$(2): ' $(1)/simulation.log | tail -3; \
+	  $(if $(3),grep -qE 'clk period $(subst .,\.,$(3)) ns$$' $(1)/simulation.log \
+	    || echo "$(1): the testbench did not run at clk period $(3) ns";) \
 	  closing=$$(grep -E '^$(2): [0-9]+ passed, [1-9][0-9]* failed$$' $(1)/simulation.log | tail -1); \
 	  echo "$${closing:-$(2): 0 passed, 1 failed}"; exit 1; \
 	fi
@@ -106,7 +124,7 @@ CLOCK_CORNERS := $(if $(CHECK_SPEF),slow typical fast)
 # CHECK_SPEF_typical or CHECK_SPEF_fast names one of its own.
 # $(1) corner
 define clock_latency
-	CHECK_LEFS="$(CHECK_LEFS)" CHECK_LIBS="$(CORNER_LIBS_$(1))" CHECK_DEF=$(CHECK_DEF) \
+	$(CHECK_GRADE_ENV) CHECK_LEFS="$(CHECK_LEFS)" CHECK_LIBS="$(CORNER_LIBS_$(1))" CHECK_DEF=$(CHECK_DEF) \
 	CHECK_SDC=$(CHECK_SDC) CHECK_SPEF=$(or $(CHECK_SPEF_$(1)),$(CHECK_SPEF)) CHECK_CORNER=$(1) \
 	CHECK_CSV=$(CHECK_OUT)/clock/latency_$(1).csv PLATFORM_DIR=$(PLATFORM_DIR) \
 	  $(call layout_script,scripts/clock_latency.tcl,$(CHECK_OUT)/clock/latency_$(1).log)
@@ -117,7 +135,7 @@ check-clock:
 	rm -rf $(CHECK_OUT)/clock && mkdir -p $(CHECK_OUT)/clock
 	$(foreach corner,$(CLOCK_CORNERS),$(call clock_latency,$(corner))$(newline))
 	python3 scripts/check_clock.py --netlist $(CHECK_NETLIST) --lef $(CHECK_LEFS) \
-	  $(if $(CLOCK_CORNERS),--corners --latency \
+	  $(if $(CLOCK_CORNERS),--corners --period $(CHECK_PERIOD_NS) --latency \
 	  $(foreach c,$(CLOCK_CORNERS),$(c)=$(CHECK_OUT)/clock/latency_$(c).csv))
 
 # ----------------------------------------------------------------------------
@@ -149,12 +167,14 @@ check-spares:
 # here at the slow and fast corners with the layout tool's extraction of
 # the filled database (the final report's SPEF of each corner), and held
 # to the margins of the specification (FILL_SETUP_MARGIN, FILL_HOLD_MARGIN).
+# The Makefile's mode_slack takes the period from the environment, so the
+# grade's period is put in front of each of its sessions.
 CHECK_FILL_DB := $(RESULTS)/6_final.odb
 
 check-fill-timing:
 	$(call require,$(CHECK_FILL_DB) $(CHECK_FILL_DB:.odb=_slow.spef) $(CHECK_FILL_DB:.odb=_fast.spef))
 	rm -rf $(CHECK_OUT)/fill_timing && mkdir -p $(CHECK_OUT)/fill_timing
-	$(foreach corner,slow fast,$(foreach mode,$(FILL_MODES),$(call mode_slack,filled,$(corner),$(mode),$(CHECK_FILL_DB),$(CHECK_FILL_DB:.odb=_$(corner).spef),$(CHECK_OUT)/fill_timing/modes.tsv,$(CHECK_OUT)/fill_timing)))
+	$(foreach corner,slow fast,$(foreach mode,$(FILL_MODES),$(CHECK_GRADE_ENV) $(call mode_slack,filled,$(corner),$(mode),$(CHECK_FILL_DB),$(CHECK_FILL_DB:.odb=_$(corner).spef),$(CHECK_OUT)/fill_timing/modes.tsv,$(CHECK_OUT)/fill_timing)))
 	python3 scripts/fill_modes.py $(CHECK_OUT)/fill_timing/modes.tsv --layouts filled \
 	  --check filled --setup $(FILL_SETUP_MARGIN) --hold $(FILL_HOLD_MARGIN) > $(CHECK_OUT)/fill_timing/modes.txt; \
 	  status=$$?; grep -E '^(PASS|FAIL)|^fill modes' $(CHECK_OUT)/fill_timing/modes.txt; exit $$status
@@ -179,8 +199,8 @@ check-scan:
 check-xprop:
 	$(call require,$(CHECK_NETLIST))
 	$(call netlist_simulation,xprop_tb,tests/netlist/xprop.f,$(CHECK_NETLIST) $(CELL_MODELS) \
-	  $(KIT_SRAM_MODELS),$(CHECK_OUT)/xprop,)
-	$(call bench_verdict,$(CHECK_OUT)/xprop,xprop)
+	  $(KIT_SRAM_MODELS),$(CHECK_OUT)/xprop,$(CHECK_BENCH_CLK))
+	$(call bench_verdict,$(CHECK_OUT)/xprop,xprop,$(CHECK_PERIOD_NS))
 
 # ----------------------------------------------------------------------------
 #  Memory BIST
@@ -188,7 +208,9 @@ check-xprop:
 
 # A fault-free run on the kit's models and on the bench's, then one stuck
 # data bit in one macro of each group. FAIL bit i is pyramid bank i, model
-# bank i - 8 and candidate bank i - 12.
+# bank i - 8 and candidate bank i - 12. The bench's SRAM models judge the
+# guard cycles of the BIST select in periods of +period_ns, so every run
+# takes the grade's clock.
 MBIST_RUNS := kit clean pyramid model candidate
 
 MBIST_MODELS_kit         := $(KIT_SRAM_MODELS)
@@ -201,8 +223,8 @@ MBIST_PLUSARGS_candidate := '+sram_fault=u_candidate_tracker.g_store[1].:40:0' +
 # $(1) run
 define mbist_run
 	$(call netlist_simulation,mbist_tb,tests/netlist/mbist.f,$(CHECK_NETLIST) $(CELL_MODELS) \
-	  $(or $(MBIST_MODELS_$(1)),$(FAULT_SRAM_MODELS)),$(CHECK_OUT)/mbist/$(1),$(MBIST_PLUSARGS_$(1)))
-	@if $(call run_passed,$(CHECK_OUT)/mbist/$(1),mbist); then echo "PASS run $(1)"; \
+	  $(or $(MBIST_MODELS_$(1)),$(FAULT_SRAM_MODELS)),$(CHECK_OUT)/mbist/$(1),$(CHECK_BENCH_CLK) $(MBIST_PLUSARGS_$(1)))
+	@if $(call run_passed,$(CHECK_OUT)/mbist/$(1),mbist,$(CHECK_PERIOD_NS)); then echo "PASS run $(1)"; \
 	  else grep -E '^FAIL ' $(CHECK_OUT)/mbist/$(1)/simulation.log; echo "FAIL run $(1)"; fi
 
 endef
@@ -212,7 +234,7 @@ check-mbist:
 	$(foreach run,$(MBIST_RUNS),$(call mbist_run,$(run)))
 	@passed=0; failed=0; \
 	for run in $(MBIST_RUNS); do \
-	  if $(call run_passed,$(CHECK_OUT)/mbist/$$run,mbist); then \
+	  if $(call run_passed,$(CHECK_OUT)/mbist/$$run,mbist,$(CHECK_PERIOD_NS)); then \
 	    passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
 	done; \
 	echo "mbist: $$passed passed, $$failed failed"; [ $$failed -eq 0 ]
@@ -237,12 +259,17 @@ define bench_passed
 	@if [ "$$(cat $(1)/exit_status)" != 0 ] || ! grep -q '^BENCH PASS' $(1)/simulation.log; then \
 	  tail -5 $(1)/simulation.log; echo "$(1): the testbench did not pass"; \
 	  echo "power: 0 passed, 1 failed"; exit 1; fi
+	@grep -qE '^run .*, clk period $(subst .,\.,$(CHECK_PERIOD_NS)) ns$$' $(1)/simulation.log \
+	  || { grep -E '^run .*, clk period' $(1)/simulation.log; \
+	       echo "$(1): the testbench did not run at clk period $(CHECK_PERIOD_NS) ns"; \
+	       echo "power: 0 passed, 1 failed"; exit 1; }
 endef
 
 $(CHECK_OUT)/power/%/power.json: $(CHECK_INPUTS) $(POWER_BENCH_FILES) scripts/power.tcl
 	$(call require,$(CHECK_NETLIST) $(CHECK_DEF) $(CHECK_SPEF))
 	$(call netlist_simulation,uhuru_sme_tb power_dump,tests/netlist/power.f,$(CHECK_NETLIST) \
-	  $(CELL_MODELS) $(KIT_SRAM_MODELS),$(@D)/window,+test=$(POWER_TEST_$*) +cases=$(abspath tests/cases))
+	  $(CELL_MODELS) $(KIT_SRAM_MODELS),$(@D)/window,+test=$(POWER_TEST_$*) +cases=$(abspath tests/cases) \
+	  $(CHECK_BENCH_CLK))
 	$(call bench_passed,$(@D)/window)
 	sed -n -e 's/^FIGURE $*_start_ns /+power_start_ns=/p' -e 's/^FIGURE $*_end_ns /+power_end_ns=/p' \
 	  $(@D)/window/simulation.log > $(@D)/window.plusargs
@@ -250,13 +277,13 @@ $(CHECK_OUT)/power/%/power.json: $(CHECK_INPUTS) $(POWER_BENCH_FILES) scripts/po
 	  || { echo "$*: no window in the FIGURE lines"; echo "power: 0 passed, 1 failed"; exit 1; }
 	$(call netlist_simulation,uhuru_sme_tb power_dump,tests/netlist/power.f,$(CHECK_NETLIST) \
 	  $(CELL_MODELS) $(KIT_SRAM_MODELS),$(@D)/dump,+test=$(POWER_TEST_$*) +cases=$(abspath tests/cases) \
-	  +power_vcd=activity.vcd,$(@D)/window.plusargs)
+	  $(CHECK_BENCH_CLK) +power_vcd=activity.vcd,$(@D)/window.plusargs)
 	$(call bench_passed,$(@D)/dump)
 	grep '^FIGURE' $(@D)/window/simulation.log > $(@D)/window/figures
 	grep '^FIGURE' $(@D)/dump/simulation.log > $(@D)/dump/figures
 	@cmp -s $(@D)/window/figures $(@D)/dump/figures \
 	  || { echo "$*: the two runs differ"; echo "power: 0 passed, 1 failed"; exit 1; }
-	CHECK_LEFS="$(CHECK_LEFS)" CHECK_LIBS="$(CORNER_LIBS_typical)" CHECK_DEF=$(CHECK_DEF) \
+	$(CHECK_GRADE_ENV) CHECK_LEFS="$(CHECK_LEFS)" CHECK_LIBS="$(CORNER_LIBS_typical)" CHECK_DEF=$(CHECK_DEF) \
 	CHECK_SDC=$(CHECK_SDC) CHECK_SPEF=$(CHECK_SPEF) CHECK_SCOPE=$(POWER_SCOPE) \
 	CHECK_VCD=$(@D)/dump/activity.vcd CHECK_READ_ACTIVITY="$(READ_ACTIVITY)" CHECK_JSON=$@ \
 	PLATFORM_DIR=$(PLATFORM_DIR) \
@@ -265,7 +292,7 @@ $(CHECK_OUT)/power/%/power.json: $(CHECK_INPUTS) $(POWER_BENCH_FILES) scripts/po
 POWER_LOGS := $(CHECK_OUT)/power/power.log $(CHECK_OUT)/power/sram_use.log
 
 check-power: $(foreach w,$(POWER_WINDOWS),$(CHECK_OUT)/power/$(w)/power.json)
-	python3 scripts/check_power.py --summary $(CHECK_OUT)/power/summary.csv \
+	python3 scripts/check_power.py --summary $(CHECK_OUT)/power/summary.csv --period $(CHECK_PERIOD_NS) \
 	  --power $(foreach w,$(POWER_WINDOWS),$(w)=$(CHECK_OUT)/power/$(w)/power.json) \
 	  > $(CHECK_OUT)/power/power.log; echo $$? > $(CHECK_OUT)/power/status
 	python3 scripts/check_sram_use.py --netlist $(CHECK_NETLIST) --lef $(CHECK_LEFS) \
@@ -287,14 +314,14 @@ IR_ACTIVITY := $(CHECK_OUT)/power/full_load/dump/activity.vcd
 check-ir: $(CHECK_OUT)/power/full_load/power.json
 	$(call require,$(IR_ACTIVITY))
 	rm -rf $(CHECK_OUT)/ir && mkdir -p $(CHECK_OUT)/ir
-	CHECK_LEFS="$(CHECK_LEFS)" CHECK_LIBS="$(CORNER_LIBS_typical)" CHECK_DEF=$(CHECK_DEF) \
+	$(CHECK_GRADE_ENV) CHECK_LEFS="$(CHECK_LEFS)" CHECK_LIBS="$(CORNER_LIBS_typical)" CHECK_DEF=$(CHECK_DEF) \
 	CHECK_SDC=$(CHECK_SDC) CHECK_SPEF=$(CHECK_SPEF) CHECK_SCOPE=$(POWER_SCOPE) \
 	CHECK_VCD=$(IR_ACTIVITY) CHECK_READ_ACTIVITY="$(READ_ACTIVITY)" CHECK_JSON=$(CHECK_OUT)/ir/power.json \
 	CHECK_IR_DIR=$(CHECK_OUT)/ir \
 	CHECK_SUPPLY_V=1.2 PLATFORM_DIR=$(PLATFORM_DIR) \
 	  $(call layout_script,scripts/ir_drop.tcl,$(CHECK_OUT)/ir/ir.log)
 	python3 scripts/check_ir.py --folder $(CHECK_OUT)/ir --power $(CHECK_OUT)/ir/power.json \
-	  --taps $(CHECK_OUT)/ir/taps.csv
+	  --taps $(CHECK_OUT)/ir/taps.csv --period $(CHECK_PERIOD_NS)
 
 # ----------------------------------------------------------------------------
 #  All checks
@@ -309,5 +336,16 @@ check-own:
 	  if $(MAKE) --no-print-directory -f $(CHECKS_MAKEFILE) $$check; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); failures="$$failures $$check"; fi; \
 	done; \
-	[ -z "$$failures" ] || echo "failed:$$failures"; \
-	echo "own checks: $$passed passed, $$failed failed"; [ $$failed -eq 0 ]
+	[ -z "$$failures" ] || echo "failed at $(GRADE) MHz:$$failures"; \
+	echo "own checks at $(GRADE) MHz ($(CHECK_PERIOD_NS) ns, $(CHECK_OUT)): $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# Every grade is checked, whatever the other gave
+check-grades:
+	@passed=0; failed=0; failures=""; \
+	for grade in $(GRADES); do \
+	  if $(MAKE) --no-print-directory -f $(CHECKS_MAKEFILE) check-own GRADE=$$grade; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); failures="$$failures $$grade"; fi; \
+	done; \
+	[ -z "$$failures" ] || echo "failed grades:$$failures MHz"; \
+	echo "grades: $$passed passed, $$failed failed"; [ $$failed -eq 0 ]

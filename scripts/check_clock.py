@@ -200,26 +200,32 @@ def check_structure(netlist):
 def read_latency(path):
     with open(path) as handle:
         lines = handle.read().splitlines()
-    source = [line.lstrip("# ") for line in lines if line.startswith("#")]
+    notes = [line.lstrip("# ") for line in lines if line.startswith("#")]
+    periods = [float(m.group(1)) for m in (re.fullmatch(r"clk period (\S+) ns", n) for n in notes) if m]
+    source = [n for n in notes if not n.startswith("clk period")]
     sinks = []
     for row in csv.DictReader(line for line in lines if not line.startswith("#")):
         try:
             sinks.append((row["pin"], row["kind"], row["clock"], float(row["latency_ns"])))
         except (KeyError, TypeError, ValueError):
             raise ValueError("unparsed line in %s: %s" % (path, row))
-    return source[0] if source else "source unknown", sinks
+    return source[0] if source else "source unknown", periods[0] if periods else None, sinks
 
 
 # The limit holds for the core clock, whose tree balances with the front end
 # and the bridge. The TAP clock is reported but not judged, because its
 # 10 MHz tree is timed by sign-off and is balanced with nothing.
-def check_latency(files, unit_gates):
+def check_latency(files, unit_gates, period):
     for corner, path in files:
         name = "insertion " + corner
         try:
-            source, sinks = read_latency(path)
+            source, timed, sinks = read_latency(path)
         except (OSError, ValueError) as error:
             check(name, False, str(error))
+            continue
+        if period is not None and (timed is None or abs(timed - period) > 0.0005):
+            check(name, False, "%s was timed with clk at %s, the grade's period is %.3f ns"
+                  % (path, "an unknown period" if timed is None else "%.3f ns" % timed, period))
             continue
         gates = [s for s in sinks if s[1] == "gate"]
         sinks = [s for s in sinks if s[1] != "gate"]
@@ -232,8 +238,9 @@ def check_latency(files, unit_gates):
         over = [s for s in core if s[3] > INSERTION_MAX_NS]
         kinds = Counter(s[1] for s in core)
         check(name, not over,
-              "%s, %s; largest %.3f ns at %s, smallest %.3f ns, skew %.3f ns, %d over %.1f ns"
+              "%s, %s%s; largest %.3f ns at %s, smallest %.3f ns, skew %.3f ns, %d over %.1f ns"
               % (", ".join("%d %s clock pins" % (n, k) for k, n in sorted(kinds.items())), source,
+                 "" if timed is None else ", clk at %.3f ns" % timed,
                  worst[3], worst[0], least[3], worst[3] - least[3], len(over), INSERTION_MAX_NS))
         for kind in sorted(kinds):
             values = [s[3] for s in core if s[1] == kind]
@@ -262,6 +269,8 @@ def main():
                         help="sink latencies of each corner, written by clock_latency.tcl")
     parser.add_argument("--corners", action="store_true",
                         help="insertion delay is required at the slow, typical and fast corners")
+    parser.add_argument("--period", type=float,
+                        help="clk period of the grade, which every latency report must have been timed at")
     arguments = parser.parse_args()
 
     unit_gates = []
@@ -279,7 +288,7 @@ def main():
         missing = [c for c in CORNERS if c not in dict(files)]
         for corner in missing:
             check("insertion " + corner, False, "no latency report given for the %s corner" % corner)
-    check_latency(files, set(unit_gates))
+    check_latency(files, set(unit_gates), arguments.period)
 
     failed = sum(1 for _, passed in results if not passed)
     print("clock: %d passed, %d failed" % (len(results) - failed, failed))

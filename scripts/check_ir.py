@@ -86,14 +86,23 @@ def main():
     parser.add_argument("--folder", required=True, help="output of ir_drop.tcl")
     parser.add_argument("--power", required=True, help="full-load power report")
     parser.add_argument("--taps", required=True, help="tap currents, written here")
+    parser.add_argument("--period", type=float, required=True, help="clk period of the grade in ns")
     arguments = parser.parse_args()
 
     try:
         with open(arguments.power) as handle:
             total_w = float(json.load(handle)["Total"]["total"])
         with open(arguments.power + ".info") as handle:
-            parasitics = dict(line.strip().partition(" ")[::2] for line in handle).get("parasitics", "")
+            info = dict(line.strip().partition(" ")[::2] for line in handle)
+        parasitics = info.get("parasitics", "")
         note = "" if parasitics == "extracted" else " (placed-design estimate)"
+        timed = float(info["clk_period"]) if "clk_period" in info else None
+        check("period", timed is not None and abs(timed - arguments.period) <= 0.0005,
+              "power computed with clk at %s, the grade's period is %.3f ns"
+              % ("an unknown period" if timed is None else "%.3f ns" % timed, arguments.period))
+        if not results[-1]:
+            print("ir: %d passed, 1 failed" % (len(results) - 1))
+            return 1
         print("full-load power %.3f mW at the typical corner, %s parasitics%s"
               % (1e3 * total_w, parasitics, note))
         with open(arguments.taps, "w") as out:

@@ -28,6 +28,7 @@ def read_power(path):
             info[key] = value
     figures["cells"] = figures["Total"]["total"] - figures["Macro"]["total"] - figures["Pad"]["total"]
     figures["parasitics"] = info.get("parasitics", "unknown")
+    figures["period"] = float(info["clk_period"]) if "clk_period" in info else None
     return figures
 
 
@@ -35,6 +36,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--power", nargs="+", required=True, metavar="WINDOW=JSON")
     parser.add_argument("--summary", required=True, help="hand-off figures, written here")
+    parser.add_argument("--period", type=float, required=True, help="clk period of the grade in ns")
     arguments = parser.parse_args()
 
     results = []
@@ -42,10 +44,18 @@ def main():
     for item in arguments.power:
         window, _, path = item.partition("=")
         try:
-            power[window] = read_power(path)
+            figures = read_power(path)
         except (OSError, ValueError, KeyError) as error:
             print("FAIL %s: %s" % (window, error))
             results.append(False)
+            continue
+        if figures["period"] is None or abs(figures["period"] - arguments.period) > 0.0005:
+            print("FAIL %s: %s was computed with clk at %s, the grade's period is %.3f ns"
+                  % (window, path, "an unknown period" if figures["period"] is None
+                     else "%.3f ns" % figures["period"], arguments.period))
+            results.append(False)
+            continue
+        power[window] = figures
     missing = [w for w in WINDOWS if w not in power]
     for window in missing:
         if not any(item.startswith(window + "=") for item in arguments.power):
@@ -57,7 +67,8 @@ def main():
 
     estimate = any(p["parasitics"] != "extracted" for p in power.values())
     note = " (placed-design estimate)" if estimate else ""
-    print("Power at the typical corner, %s parasitics%s, in mW" % (power["full_load"]["parasitics"], note))
+    print("Power at the typical corner, %s parasitics%s, clk at %.3f ns, in mW"
+          % (power["full_load"]["parasitics"], note, arguments.period))
     print("%-10s %10s %10s %10s %10s %10s" % ("window", "cells", "clock", "macros", "total", "cells/full"))
     full = power["full_load"]["cells"]
     for window in WINDOWS:
@@ -76,6 +87,7 @@ def main():
 
     with open(arguments.summary, "w") as out:
         out.write("# typical corner, %s parasitics%s\n" % (power["full_load"]["parasitics"], note))
+        out.write("# clk period %.3f ns\n" % arguments.period)
         out.write("window,cells_mw,macros_mw,total_mw\n")
         for window in WINDOWS:
             figures = power[window]

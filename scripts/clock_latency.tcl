@@ -50,8 +50,10 @@ foreach inst [[ord::get_db_block] getInsts] {
 # Late arrival of the rising edge, with the constraints' late derate. Every
 # clk sink triggers on the rising edge through non-inverting gates, so the
 # arrival is the insertion delay.
+set period [format %.3f [get_property [get_clocks clk] period]]
 set out [open $::env(CHECK_CSV) w]
 puts $out "# $::env(CHECK_CORNER) corner, $source"
+puts $out "# clk period $period ns"
 puts $out "pin,kind,clock,latency_ns"
 foreach pin [concat $sinks $gates] {
   set instance [[ord::get_db_block] findInst [get_full_name [get_property $pin instance]]]
@@ -64,5 +66,5 @@ foreach pin [concat $sinks $gates] {
 }
 close $out
 
-puts "clock sinks: [llength $sinks], gates: [llength $gates], $::env(CHECK_CORNER) corner, $source"
+puts "clock sinks: [llength $sinks], gates: [llength $gates], $::env(CHECK_CORNER) corner, $source, clk period $period ns"
 report_clock_latency -digits 3

@@ -52,5 +52,6 @@ set out [open $::env(CHECK_JSON).info w]
 puts $out "parasitics $parasitics"
 puts $out "annotated $annotated"
 puts $out "pins $pins"
+puts $out "clk_period [format %.3f [get_property [get_clocks clk] period]]"
 close $out
 report_power

@@ -7,7 +7,6 @@ module mbist_tb;
   timeunit 1ns;
   timeprecision 1ps;
 
-  localparam real        CLK_PERIOD_NS   = 9.708;
   localparam real        TCK_PERIOD_NS   = 100.0;
   localparam real        TCK_PHASE_NS    = 23.457;
   localparam logic [3:0] IR_BIST_CONTROL = 4'b1000;
@@ -38,7 +37,14 @@ module mbist_tb;
     scan_in       = '0;
   end
 
-  always #(CLK_PERIOD_NS / 2) clk = ~clk;
+  // clk runs at the speed grade's period, +period_ns (9.708 ns by default)
+  real clk_period_ns = 9.708;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", clk_period_ns));
+    $display("clk period %0.3f ns", clk_period_ns);
+    forever #(clk_period_ns / 2) clk = ~clk;
+  end
 
   initial begin
     #(TCK_PHASE_NS);

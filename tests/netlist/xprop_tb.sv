@@ -7,7 +7,6 @@ module xprop_tb;
   timeunit 1ns;
   timeprecision 1ps;
 
-  localparam real CLK_PERIOD_NS = 9.708;
   localparam real TCK_PERIOD_NS = 100.0;
   localparam real TCK_PHASE_NS  = 23.457;
   localparam int  RESET_CYCLES  = 4;
@@ -38,7 +37,14 @@ module xprop_tb;
     scan_in       = '0;
   end
 
-  always #(CLK_PERIOD_NS / 2) clk = ~clk;
+  // clk runs at the speed grade's period, +period_ns (9.708 ns by default)
+  real clk_period_ns = 9.708;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", clk_period_ns));
+    $display("clk period %0.3f ns", clk_period_ns);
+    forever #(clk_period_ns / 2) clk = ~clk;
+  end
 
   initial begin
     #(TCK_PHASE_NS);
@@ -88,7 +94,7 @@ module xprop_tb;
     // Both resets act together, tms stays high so the TAP rests in
     // Test-Logic-Reset at the release.
     repeat (RESET_CYCLES) @(negedge clk);
-    #(CLK_PERIOD_NS * 0.37);
+    #(clk_period_ns * 0.37);
     rst_n = 1'b1;
     @(negedge tck);
     #(TCK_PERIOD_NS * 0.2);
