@@ -20,9 +20,6 @@ HANDOFF_PORTS := $(HANDOFF_WORK)/ports
 HANDOFF_FINAL   := $(FLOW_DIR)/final
 HANDOFF_DEF     := $(HANDOFF_FINAL)/$(TOP).def
 HANDOFF_CORNERS := slow typ fast
-HANDOFF_POWER   := $(BUILD)/checks/final/power/summary.csv
-HANDOFF_IR      := $(BUILD)/checks/final/ir
-HANDOFF_TAPS    := $(HANDOFF_IR)/taps.csv
 
 HANDOFF_RC_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
 
@@ -32,15 +29,41 @@ HANDOFF_C_UNIT_slow := 1.12
 HANDOFF_C_UNIT_typ  := 1
 HANDOFF_C_UNIT_fast := 0.88
 
-HANDOFF_LEF     := $(HANDOFF)/$(TOP).lef
-HANDOFF_NETLIST := $(HANDOFF)/$(TOP).v
-HANDOFF_SPEFS   := $(foreach c,$(HANDOFF_CORNERS),$(HANDOFF)/$(TOP)_$(c).spef)
-HANDOFF_LIBS    := $(foreach c,$(HANDOFF_CORNERS),$(HANDOFF)/$(TOP)_$(c).lib)
-HANDOFF_SDCS    := $(addprefix $(HANDOFF)/sdc/,$(notdir $(SDC_FILES)))
-HANDOFF_FIGURES := $(HANDOFF)/power.csv $(HANDOFF)/taps.csv
-HANDOFF_REPORT  := $(HANDOFF)/model_check.rpt
+# ----------------------------------------------------------------------------
+#  Speed grades
+# ----------------------------------------------------------------------------
+
+# The chip gets one layout and, for each grade of clk, a set of constraints
+# with the grade's period fixed and the power and tap figures of that
+# grade's own checks. The timing models are written once, with the
+# constraints of the grade that the layout is closed at. Their arcs are
+# path delays and checks, which the period does not enter, and the model
+# check times them against the flat block at every grade.
+HANDOFF_GRADES      := $(GRADES)
+HANDOFF_MODEL_GRADE := $(FLOW_GRADE)
+
+# The views that read constraints are made without CORE_PERIOD_NS, as the
+# chip reads them, so a set that still needs it stops the view.
+HANDOFF_NO_GRADE := env -u CORE_PERIOD_NS
+
+handoff_checks  = $(BUILD)/checks/final_$(1)
+handoff_summary = $(call handoff_checks,$(1))/power/summary.csv
+handoff_ir      = $(call handoff_checks,$(1))/ir
+
+HANDOFF_LEF       := $(HANDOFF)/$(TOP).lef
+HANDOFF_NETLIST   := $(HANDOFF)/$(TOP).v
+HANDOFF_SPEFS     := $(foreach c,$(HANDOFF_CORNERS),$(HANDOFF)/$(TOP)_$(c).spef)
+HANDOFF_LIBS      := $(foreach c,$(HANDOFF_CORNERS),$(HANDOFF)/$(TOP)_$(c).lib)
+HANDOFF_SDC_NAMES := $(notdir $(SDC_FILES))
+HANDOFF_SDCS      := $(foreach g,$(HANDOFF_GRADES),$(addprefix $(HANDOFF)/sdc/$(g)/,$(HANDOFF_SDC_NAMES)))
+HANDOFF_FIGURES   := $(foreach g,$(HANDOFF_GRADES),$(HANDOFF)/power_$(g).csv $(HANDOFF)/taps_$(g).csv)
+HANDOFF_REPORT    := $(HANDOFF)/model_check.rpt
 
 HANDOFF_CHECK_LEFS = $(TECH_LEF) $(CELL_LEFS)
+
+ifeq ($(filter grade.sdc,$(HANDOFF_SDC_NAMES)),)
+$(error handoff.mk: the constraints hold no grade.sdc to fix the period in)
+endif
 
 $(shell mkdir -p $(HANDOFF_STAMP))
 
@@ -120,27 +143,47 @@ $(HANDOFF_NETLIST) $(HANDOFF_FUNCTIONAL) &: $(HANDOFF_STAMP)/netlist.sum
 #  Constraints
 # ----------------------------------------------------------------------------
 
-# The models are written from a copy of the constraints without driving
-# cells, and the hand-off gets the constraints of every mode unchanged.
+# Each grade gets the constraints of every mode unchanged, but for a
+# grade.sdc that sets the grade's period. The models are written from a
+# copy of the model grade's set without driving cells.
 HANDOFF_MODEL_SDC := $(HANDOFF_WORK)/sdc/$(notdir $(FLOW_SDC))
 
-HANDOFF_SDC_SETTINGS = $(SDC_FILES)
+# $(1) grade
+define handoff_grade_sdc
+	mkdir -p $(HANDOFF)/sdc/$(1)
+	cp $(SDC_FILES) $(HANDOFF)/sdc/$(1)/
+	{ head -1 $(filter %/grade.sdc,$(SDC_FILES)); \
+	  echo "#  grade.sdc   core clock period of the $(1) MHz grade"; \
+	  head -1 $(filter %/grade.sdc,$(SDC_FILES)); \
+	  echo; \
+	  echo "# The block's own constraints read the period from CORE_PERIOD_NS. In the"; \
+	  echo "# hand-off each grade has a set of its own, with the period fixed here."; \
+	  echo "set core_period $(GRADE_PERIOD_$(1))"; } > $(HANDOFF)/sdc/$(1)/grade.sdc
+
+endef
+
+HANDOFF_SDC_SETTINGS = $(SDC_FILES) $(foreach g,$(HANDOFF_GRADES),$(g)=$(GRADE_PERIOD_$(g))) \
+                       $(HANDOFF_MODEL_GRADE) $(value handoff_grade_sdc)
 $(eval $(call handoff_stamp,constraints,$(SDC_FILES),HANDOFF_SDC_SETTINGS))
 
 $(HANDOFF_MODEL_SDC) $(HANDOFF_SDCS) &: $(HANDOFF_STAMP)/constraints.sum
 	$(open_handoff)
 	rm -rf $(HANDOFF_WORK)/sdc $(HANDOFF)/sdc
-	mkdir -p $(HANDOFF_WORK)/sdc $(HANDOFF)/sdc
-	cp $(SDC_FILES) $(HANDOFF)/sdc/
-	$(foreach f,$(SDC_FILES),sed '/^[[:space:]]*set_driving_cell/d' $(f) > $(HANDOFF_WORK)/sdc/$(notdir $(f));)
+	$(foreach g,$(HANDOFF_GRADES),$(call handoff_grade_sdc,$(g)))
+	mkdir -p $(HANDOFF_WORK)/sdc
+	$(foreach f,$(HANDOFF_SDC_NAMES),sed '/^[[:space:]]*set_driving_cell/d' \
+	  $(HANDOFF)/sdc/$(HANDOFF_MODEL_GRADE)/$(f) > $(HANDOFF_WORK)/sdc/$(f);)
 	@if grep -n 'set_driving_cell' $(HANDOFF_WORK)/sdc/*.sdc; then \
 	  echo "a driving cell is left in the model constraints"; exit 1; fi
+	@if grep -n 'env(CORE_PERIOD_NS)' $(HANDOFF)/sdc/*/*.sdc $(HANDOFF_WORK)/sdc/*.sdc; then \
+	  echo "the hand-off constraints read the period from the environment"; exit 1; fi
 
 # ----------------------------------------------------------------------------
 #  Timing models
 # ----------------------------------------------------------------------------
 
-HANDOFF_MODEL_SETTINGS = $(HANDOFF_VIEW_SETTINGS) $(foreach c,$(HANDOFF_CORNERS),$(LIBS_$(c)))
+HANDOFF_MODEL_SETTINGS = $(HANDOFF_VIEW_SETTINGS) $(foreach c,$(HANDOFF_CORNERS),$(LIBS_$(c))) \
+                         $(HANDOFF_MODEL_GRADE) $(HANDOFF_NO_GRADE)
 $(eval $(call handoff_stamp,model,$(HANDOFF_DEF) flow/handoff_model.tcl flow/annotation.tcl,HANDOFF_MODEL_SETTINGS))
 
 $(HANDOFF)/$(TOP)_%.lib: $(HANDOFF)/$(TOP)_%.spef $(HANDOFF_MODEL_SDC) $(HANDOFF_STAMP)/model.sum
@@ -149,7 +192,7 @@ $(HANDOFF)/$(TOP)_%.lib: $(HANDOFF)/$(TOP)_%.spef $(HANDOFF_MODEL_SDC) $(HANDOFF
 	HANDOFF_LIBS="$(LIBS_$*)" TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" \
 	HANDOFF_DEF=$(HANDOFF_DEF) HANDOFF_SPEF=$< HANDOFF_SDC=$(abspath $(HANDOFF_MODEL_SDC)) \
 	HANDOFF_LIBRARY=$(TOP)_$* HANDOFF_CELL=$(TOP) HANDOFF_LIB=$(abspath $(HANDOFF_WORK))/$(TOP)_$*.lib \
-	  $(call view_script,flow/handoff_model.tcl,$(HANDOFF_WORK)/model_$*.log)
+	  $(HANDOFF_NO_GRADE) $(call view_script,flow/handoff_model.tcl,$(HANDOFF_WORK)/model_$*.log)
 	grep '^bounded input' $(HANDOFF_WORK)/model_$*.log
 	mv $(HANDOFF_WORK)/$(TOP)_$*.lib $@
 
@@ -180,29 +223,42 @@ $(HANDOFF)/$(TOP).gds: $(HANDOFF_STAMP)/gds.sum
 	cp $(HANDOFF_FINAL)/$(TOP).gds $@
 
 # SRAM power at the datasheets' typical figures, from Uhuru-SME
-# Specification, section 9.2 (uW/MHz and banks busy at full load)
+# Specification, section 9.2 (uW/MHz and banks busy at full load), at the
+# clock of each grade
 HANDOFF_SRAM_DATASHEET := RM_IHPSG13_1P_512x64_c2_bm_bist=91.4:8 \
                           RM_IHPSG13_1P_1024x64_c2_bm_bist=118.1:2 \
                           RM_IHPSG13_1P_256x48_c2_bm_bist=55.1:0
-HANDOFF_CLOCK_MHZ      := 103
+HANDOFF_CLOCK_MHZ_103  := 103
+HANDOFF_CLOCK_MHZ_120  := 120
 
-# The power and IR checks keep the checksums of the layout that they read,
-# so figures of an older layout stop here.
-HANDOFF_CHECKED_LAYOUT := $(BUILD)/checks/final/inputs.sum
+$(foreach g,$(HANDOFF_GRADES),$(if $(HANDOFF_CLOCK_MHZ_$(g)),,$(error handoff.mk: no HANDOFF_CLOCK_MHZ_$(g))))
 
-HANDOFF_FIGURE_SETTINGS = $(HANDOFF_SRAM_DATASHEET) $(HANDOFF_CLOCK_MHZ)
-HANDOFF_FIGURE_INPUTS   = $(HANDOFF_POWER) $(HANDOFF_TAPS) $(HANDOFF_IR)/VDD.voltage.csv \
-                          $(HANDOFF_IR)/VSS.voltage.csv scripts/handoff_power.py $(HANDOFF_CHECKED_LAYOUT) \
-                          $(HANDOFF_DEF) $(HANDOFF_FINAL)/$(TOP).v
-$(eval $(call handoff_stamp,figures,$(HANDOFF_FIGURE_INPUTS),HANDOFF_FIGURE_SETTINGS))
+# The power and IR checks of each grade keep the checksums of the layout
+# that they read, so figures of an older layout stop here.
+# $(1) grade
+handoff_checked_layout = $(call handoff_checks,$(1))/inputs.sum
+handoff_figure_inputs  = $(call handoff_summary,$(1)) $(call handoff_ir,$(1))/taps.csv \
+                         $(call handoff_ir,$(1))/VDD.voltage.csv $(call handoff_ir,$(1))/VSS.voltage.csv \
+                         $(call handoff_ir,$(1))/power.json.info scripts/handoff_power.py \
+                         $(call handoff_checked_layout,$(1)) $(HANDOFF_DEF) $(HANDOFF_FINAL)/$(TOP).v
 
-$(HANDOFF_FIGURES) &: $(HANDOFF_STAMP)/figures.sum
-	$(open_handoff)
-	@sha256sum --quiet -c $(HANDOFF_CHECKED_LAYOUT) \
-	  || { echo "power and IR figures are of another layout: run make check-power check-ir"; exit 1; }
-	python3 scripts/handoff_power.py --summary $(HANDOFF_POWER) --taps $(HANDOFF_TAPS) --ir $(HANDOFF_IR) \
-	  $(addprefix --sram ,$(HANDOFF_SRAM_DATASHEET)) --mhz $(HANDOFF_CLOCK_MHZ) \
-	  --power-csv $(HANDOFF)/power.csv --taps-csv $(HANDOFF)/taps.csv
+$(foreach g,$(HANDOFF_GRADES),$(eval HANDOFF_FIGURE_SETTINGS_$(g) = \
+  $(HANDOFF_SRAM_DATASHEET) $(HANDOFF_CLOCK_MHZ_$(g)) $(GRADE_PERIOD_$(g))))
+$(foreach g,$(HANDOFF_GRADES),$(eval $(call handoff_stamp,figures_$(g),$(call handoff_figure_inputs,$(g)),HANDOFF_FIGURE_SETTINGS_$(g))))
+
+# $(1) grade
+define handoff_grade_figures
+$(HANDOFF)/power_$(1).csv $(HANDOFF)/taps_$(1).csv &: $(HANDOFF_STAMP)/figures_$(1).sum
+	$$(open_handoff)
+	@sha256sum --quiet -c $(call handoff_checked_layout,$(1)) \
+	  || { echo "power and IR figures at $(1) MHz are of another layout: run make check-power check-ir GRADE=$(1)"; exit 1; }
+	python3 scripts/handoff_power.py --summary $(call handoff_summary,$(1)) --taps $(call handoff_ir,$(1))/taps.csv \
+	  --ir $(call handoff_ir,$(1)) $(addprefix --sram ,$(HANDOFF_SRAM_DATASHEET)) \
+	  --mhz $(HANDOFF_CLOCK_MHZ_$(1)) --period $(GRADE_PERIOD_$(1)) \
+	  --power-csv $(HANDOFF)/power_$(1).csv --taps-csv $(HANDOFF)/taps_$(1).csv
+endef
+
+$(foreach g,$(HANDOFF_GRADES),$(eval $(call handoff_grade_figures,$(g))))
 
 # ============================================================================
 #  Checks
@@ -236,31 +292,38 @@ $(HANDOFF_WORK)/check.log: $(HANDOFF_LEF) $(HANDOFF_LIBS) $(HANDOFF_NETLIST) $(H
 # ----------------------------------------------------------------------------
 
 # Each corner's model is timed in a stand-in top and the routed block flat,
-# both with the functional constraints as the hand-off gives them.
+# both with the functional constraints of each grade as the hand-off gives
+# them, so the one set of models is held to the block at every grade.
 HANDOFF_PORT_SETTINGS = $(HANDOFF_VIEW_SETTINGS) $(value top_script) $(HANDOFF_TOP_MESSAGES) \
-                        $(foreach c,$(HANDOFF_CORNERS),$(LIBS_$(c)))
+                        $(foreach c,$(HANDOFF_CORNERS),$(LIBS_$(c))) $(HANDOFF_NO_GRADE)
 $(eval $(call handoff_stamp,ports,scripts/port_timing.tcl flow/annotation.tcl,HANDOFF_PORT_SETTINGS))
 
-HANDOFF_PORT_SDC := $(HANDOFF)/sdc/$(notdir $(FLOW_SDC))
+# $(1) grade
+define handoff_grade_ports
+$(HANDOFF_PORTS)/$(1)/flat_%.csv: $(HANDOFF)/$(TOP)_%.spef $(HANDOFF_SDCS) $(HANDOFF_STAMP)/ports.sum
+	mkdir -p $$(@D)
+	PORT_LIBS="$$(LIBS_$$*)" TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" PORT_DEF=$(HANDOFF_DEF) \
+	PORT_SPEF=$$< PORT_SDC=$(abspath $(HANDOFF)/sdc/$(1)/$(notdir $(FLOW_SDC))) PORT_CSV=$$@ \
+	  $(HANDOFF_NO_GRADE) $$(call view_script,scripts/port_timing.tcl,$$(@D)/flat_$$*.log)
 
-$(HANDOFF_PORTS)/flat_%.csv: $(HANDOFF)/$(TOP)_%.spef $(HANDOFF_SDCS) $(HANDOFF_STAMP)/ports.sum
-	mkdir -p $(@D)
-	PORT_LIBS="$(LIBS_$*)" TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" PORT_DEF=$(HANDOFF_DEF) \
-	PORT_SPEF=$< PORT_SDC=$(abspath $(HANDOFF_PORT_SDC)) PORT_CSV=$@ \
-	  $(call view_script,scripts/port_timing.tcl,$(HANDOFF_PORTS)/flat_$*.log)
+$(HANDOFF_PORTS)/$(1)/model_%.csv: $(HANDOFF)/$(TOP)_%.lib $(HANDOFF_NETLIST) $(HANDOFF_SDCS) $(HANDOFF_STAMP)/ports.sum
+	mkdir -p $$(@D)
+	PORT_LIBS="$$(LIBS_$$*)" PORT_MODEL=$$< PORT_NETLIST=$(HANDOFF_NETLIST) PORT_CELL=$(TOP) \
+	PORT_TOP=$$(@D)/top_$$*.v PORT_SDC=$(abspath $(HANDOFF)/sdc/$(1)/$(notdir $(FLOW_SDC))) PORT_CSV=$$@ \
+	  $(HANDOFF_NO_GRADE) $$(call top_script,scripts/port_timing.tcl,$$(@D)/model_$$*.log)
+endef
 
-$(HANDOFF_PORTS)/model_%.csv: $(HANDOFF)/$(TOP)_%.lib $(HANDOFF_NETLIST) $(HANDOFF_SDCS) $(HANDOFF_STAMP)/ports.sum
-	mkdir -p $(@D)
-	PORT_LIBS="$(LIBS_$*)" PORT_MODEL=$< PORT_NETLIST=$(HANDOFF_NETLIST) PORT_CELL=$(TOP) \
-	PORT_TOP=$(HANDOFF_PORTS)/top_$*.v PORT_SDC=$(abspath $(HANDOFF_PORT_SDC)) PORT_CSV=$@ \
-	  $(call top_script,scripts/port_timing.tcl,$(HANDOFF_PORTS)/model_$*.log)
+$(foreach g,$(HANDOFF_GRADES),$(eval $(call handoff_grade_ports,$(g))))
 
-HANDOFF_PORT_CSVS = $(foreach c,$(HANDOFF_CORNERS),$(HANDOFF_PORTS)/flat_$(c).csv $(HANDOFF_PORTS)/model_$(c).csv)
+HANDOFF_PORT_CSVS = $(foreach g,$(HANDOFF_GRADES),$(foreach c,$(HANDOFF_CORNERS),\
+                      $(HANDOFF_PORTS)/$(g)/flat_$(c).csv $(HANDOFF_PORTS)/$(g)/model_$(c).csv))
 
 $(HANDOFF_REPORT): $(HANDOFF_PORT_CSVS) scripts/check_models.py
 	$(open_handoff)
 	$(call handoff_check,$@,python3 scripts/check_models.py --constraints $(notdir $(FLOW_SDC)) \
-	  $(foreach c,$(HANDOFF_CORNERS),--corner $(c)=$(HANDOFF_PORTS)/flat_$(c).csv,$(HANDOFF_PORTS)/model_$(c).csv))
+	  --model-grade $(HANDOFF_MODEL_GRADE) $(foreach g,$(HANDOFF_GRADES),--period $(g)=$(GRADE_PERIOD_$(g))) \
+	  $(foreach g,$(HANDOFF_GRADES),$(foreach c,$(HANDOFF_CORNERS),\
+	    --corner $(g)/$(c)=$(HANDOFF_PORTS)/$(g)/flat_$(c).csv,$(HANDOFF_PORTS)/$(g)/model_$(c).csv)))
 
 # ----------------------------------------------------------------------------
 #  Netlist, equivalence and parasitics
@@ -290,33 +353,51 @@ $(HANDOFF_WORK)/netlist_check.log: $(HANDOFF_NETLIST) $(HANDOFF_SPEFS) $(HANDOFF
 #  Power and taps
 # ----------------------------------------------------------------------------
 
-$(eval $(call handoff_stamp,figures_check,scripts/check_power_figures.py $(HANDOFF_POWER) $(HANDOFF_TAPS),HANDOFF_FIGURE_SETTINGS))
+$(foreach g,$(HANDOFF_GRADES),$(eval $(call handoff_stamp,figures_check_$(g),scripts/check_power_figures.py \
+  $(call handoff_summary,$(g)) $(call handoff_ir,$(g))/taps.csv,HANDOFF_FIGURE_SETTINGS_$(g))))
 
-$(HANDOFF_WORK)/figures_check.log: $(HANDOFF_FIGURES) $(HANDOFF_LEF) $(HANDOFF_STAMP)/figures_check.sum
-	$(call handoff_check,$@,python3 scripts/check_power_figures.py --power $(HANDOFF)/power.csv \
-	  --taps $(HANDOFF)/taps.csv --lef $(HANDOFF_LEF) --summary $(HANDOFF_POWER) --source-taps $(HANDOFF_TAPS) \
-	  $(addprefix --sram ,$(HANDOFF_SRAM_DATASHEET)) --mhz $(HANDOFF_CLOCK_MHZ))
+# $(1) grade
+define handoff_grade_figures_check
+$(HANDOFF_WORK)/figures_check_$(1).log: $(HANDOFF)/power_$(1).csv $(HANDOFF)/taps_$(1).csv $(HANDOFF_LEF) \
+                                        $(HANDOFF_STAMP)/figures_check_$(1).sum
+	$$(call handoff_check,$$@,python3 scripts/check_power_figures.py --power $(HANDOFF)/power_$(1).csv \
+	  --taps $(HANDOFF)/taps_$(1).csv --lef $(HANDOFF_LEF) --summary $(call handoff_summary,$(1)) \
+	  --source-taps $(call handoff_ir,$(1))/taps.csv $(addprefix --sram ,$(HANDOFF_SRAM_DATASHEET)) \
+	  --mhz $(HANDOFF_CLOCK_MHZ_$(1)) --period $(GRADE_PERIOD_$(1)))
+endef
+
+$(foreach g,$(HANDOFF_GRADES),$(eval $(call handoff_grade_figures_check,$(g))))
 
 # ----------------------------------------------------------------------------
 #  Manifest
 # ----------------------------------------------------------------------------
 
 HANDOFF_CHECKS := $(HANDOFF_WORK)/check.log $(HANDOFF_REPORT) $(HANDOFF_WORK)/netlist_check.log \
-                  $(HANDOFF_WORK)/figures_check.log
+                  $(foreach g,$(HANDOFF_GRADES),$(HANDOFF_WORK)/figures_check_$(g).log)
+
+HANDOFF_FILES := $(HANDOFF)/$(TOP).gds $(HANDOFF_LEF) $(HANDOFF_NETLIST) $(HANDOFF_SPEFS) $(HANDOFF_LIBS) \
+                 $(HANDOFF_SDCS) $(HANDOFF_SPARES) $(HANDOFF_FIGURES) $(HANDOFF_REPORT)
 
 HANDOFF_COMMIT = $(shell git rev-parse HEAD) \
                  $(if $(shell git --no-optional-locks status --porcelain --untracked-files=no),with uncommitted changes)
 $(eval $(call handoff_stamp,commit,,HANDOFF_COMMIT))
 
 # The manifest is written last, so that it stands only beside views that
-# passed every check
-$(HANDOFF)/MANIFEST: $(HANDOFF_CHECKS) $(HANDOFF)/$(TOP).gds $(HANDOFF_SDCS) $(HANDOFF_SPARES) \
-                     $(HANDOFF_STAMP)/commit.sum
+# passed every check. A file in the folder that is no view of this
+# hand-off, such as one of an earlier layout or grade, stops it.
+$(HANDOFF)/MANIFEST: $(HANDOFF_CHECKS) $(HANDOFF_FILES) $(HANDOFF_STAMP)/commit.sum
+	@printf '%s\n' $(patsubst $(HANDOFF)/%,%,$(HANDOFF_FILES)) | sort > $(HANDOFF_WORK)/views
+	@cd $(HANDOFF) && find . -type f ! -name MANIFEST ! -name '*.new' | sed 's|^\./||' | sort \
+	  | comm -23 - $(abspath $(HANDOFF_WORK))/views > $(abspath $(HANDOFF_WORK))/strays
+	@if [ -s $(HANDOFF_WORK)/strays ]; then cat $(HANDOFF_WORK)/strays; \
+	  echo "$(HANDOFF) holds the files above, which are no view of this hand-off: remove them"; exit 1; fi
 	{ echo "$(TOP) hand-off views"; \
 	  echo "commit $(strip $(HANDOFF_COMMIT))"; \
+	  $(foreach g,$(HANDOFF_GRADES),echo "grade $(g) MHz: clk period $(GRADE_PERIOD_$(g)) ns," \
+	    "constraints sdc/$(g)/, figures power_$(g).csv and taps_$(g).csv";) \
+	  echo "timing models: one set for every grade, written with the $(HANDOFF_MODEL_GRADE) MHz constraints"; \
 	  echo; \
-	  cd $(HANDOFF) && find . -type f ! -name MANIFEST ! -name '*.new' | sed 's|^\./||' | sort \
-	    | xargs sha256sum; } > $@.new
+	  cd $(HANDOFF) && sha256sum $$(cat $(abspath $(HANDOFF_WORK))/views); } > $@.new
 	mv $@.new $@
 	cat $@
 

@@ -5,6 +5,7 @@
 
 import argparse
 import csv
+import re
 import sys
 
 SUPPLY_V = 1.2
@@ -15,7 +16,8 @@ TAPS_PER_RAIL = 5
 TAP_LAYER = "TopMetal2"
 WINDOWS = ("idle", "roi_load", "full_load")
 CONDITIONS = ("full_load", "full_load_x1.25", "bound_x1.25")
-MEASURED = {"power_cells"}
+MEASURED = {"power_cells", "clock"}
+MHZ_TOLERANCE = 0.005
 
 failures = []
 
@@ -65,8 +67,16 @@ def main():
     parser.add_argument("--summary", required=True, help="power of each window, from the power check")
     parser.add_argument("--source-taps", required=True, help="tap currents, from the IR check")
     parser.add_argument("--sram", action="append", default=[], required=True, metavar="MACRO=UW_PER_MHZ:BUSY")
-    parser.add_argument("--mhz", type=float, required=True)
+    parser.add_argument("--mhz", type=float, required=True, help="clock of the grade")
+    parser.add_argument("--period", type=float, required=True, help="clk period of the grade in ns")
     arguments = parser.parse_args()
+
+    # ------------------------------------------------------------------------
+    #  Grade
+    # ------------------------------------------------------------------------
+
+    if abs(arguments.mhz * arguments.period / 1e3 - 1) > MHZ_TOLERANCE:
+        fail("the grade's clock of %.1f MHz is not its period of %.3f ns" % (arguments.mhz, arguments.period))
 
     # ------------------------------------------------------------------------
     #  Power
@@ -90,8 +100,16 @@ def main():
             return float("nan")
         return float(row["value"])
 
+    if not near(value("clock", "grade"), arguments.mhz):
+        fail("power.csv: clock %.1f MHz, the grade's is %.1f MHz" % (value("clock", "grade"), arguments.mhz))
+
     with open(arguments.summary) as handle:
-        summary = {row["window"]: row for row in csv.DictReader(line for line in handle if not line.startswith("#"))}
+        lines = handle.readlines()
+    summary = {row["window"]: row for row in csv.DictReader(line for line in lines if not line.startswith("#"))}
+    timed = [float(m.group(1)) for m in (re.fullmatch(r"# clk period (\S+) ns", line.strip()) for line in lines) if m]
+    if len(timed) != 1 or abs(timed[0] - arguments.period) > 0.0005:
+        fail("the power check ran at clk period %s, the grade's period is %.3f ns"
+             % ("%.3f ns" % timed[0] if len(timed) == 1 else "unknown", arguments.period))
     for window in WINDOWS:
         if window not in summary:
             fail("the power check gives no %s window" % window)
@@ -171,6 +189,7 @@ def main():
                  min(f.get("bound_x1.25", 0.0) for f in taps.values()) if taps else 0.0,
                  max(f.get("bound_x1.25", 0.0) for f in taps.values()) if taps else 0.0))
 
+    print("grade: %.0f MHz, clk at %.3f ns" % (arguments.mhz, arguments.period))
     print("power: full load %.3f mW (SRAMs %.3f, estimate), bound %.3f mW (SRAMs %.3f at the datasheet figures)"
           % (value("power_total", "full_load"), value("power_srams", "full_load"),
              value("power_total", "bound"), datasheet))

@@ -6,6 +6,7 @@
 import argparse
 import csv
 import os
+import re
 import sys
 
 SUPPLY_V = 1.2
@@ -15,17 +16,33 @@ WINDOWS = ("idle", "roi_load", "full_load")
 
 LIBERTY = "simulation on the final netlist, kit's typical Liberty"
 DATASHEET = "SRAMs at the specification's datasheet figures"
+GRADE = "speed grade of clk, period %.3f ns"
 
 
-def read_summary(path):
+def read_summary(path, period):
     windows = {}
     with open(path) as handle:
-        for row in csv.DictReader(line for line in handle if not line.startswith("#")):
-            windows[row["window"]] = {part: float(row[part + "_mw"]) for part in ("cells", "macros", "total")}
+        lines = handle.readlines()
+    for row in csv.DictReader(line for line in lines if not line.startswith("#")):
+        windows[row["window"]] = {part: float(row[part + "_mw"]) for part in ("cells", "macros", "total")}
     missing = [w for w in WINDOWS if w not in windows]
     if missing:
         raise SystemExit("%s: no %s window" % (path, ", ".join(missing)))
+    timed = [float(m.group(1)) for m in (re.fullmatch(r"# clk period (\S+) ns", line.strip()) for line in lines) if m]
+    if len(timed) != 1 or abs(timed[0] - period) > 0.0005:
+        raise SystemExit("%s: power at clk period %s, the grade's period is %.3f ns"
+                         % (path, "%.3f ns" % timed[0] if len(timed) == 1 else "unknown", period))
     return windows
+
+
+# The IR check's full-load power must be of the same grade
+def check_ir_period(folder, period):
+    path = os.path.join(folder, "power.json.info")
+    with open(path) as handle:
+        info = dict(line.strip().partition(" ")[::2] for line in handle)
+    if "clk_period" not in info or abs(float(info["clk_period"]) - period) > 0.0005:
+        raise SystemExit("%s: IR power at clk period %s ns, the grade's period is %.3f ns"
+                         % (path, info.get("clk_period", "unknown"), period))
 
 
 def read_taps(path):
@@ -55,12 +72,14 @@ def main():
     parser.add_argument("--ir", required=True, help="folder with RAIL.voltage.csv")
     parser.add_argument("--sram", action="append", default=[], required=True,
                         metavar="MACRO=UW_PER_MHZ:BUSY", help="datasheet power and busy banks")
-    parser.add_argument("--mhz", type=float, required=True)
+    parser.add_argument("--mhz", type=float, required=True, help="clock of the grade")
+    parser.add_argument("--period", type=float, required=True, help="clk period of the grade in ns")
     parser.add_argument("--power-csv", required=True)
     parser.add_argument("--taps-csv", required=True)
     arguments = parser.parse_args()
 
-    windows = read_summary(arguments.summary)
+    windows = read_summary(arguments.summary, arguments.period)
+    check_ir_period(arguments.ir, arguments.period)
     taps = read_taps(arguments.taps)
     drops = {net: worst_drop(os.path.join(arguments.ir, net + ".voltage.csv"), net) for net in RAILS}
 
@@ -78,7 +97,7 @@ def main():
     # the SRAM ratio bounds every node and every tap.
     sram_ratio = datasheet_mw / full["macros"]
 
-    rows = []
+    rows = [("clock", "grade", arguments.mhz, "MHz", GRADE % arguments.period, "no")]
     for window in WINDOWS:
         figures = windows[window]
         rows.append(("power_cells", window, figures["cells"], "mW", LIBERTY, "no"))
@@ -111,6 +130,7 @@ def main():
                      DATASHEET + ", measured current times the SRAM ratio")):
                 out.writerow([tap["rail"], tap["x_um"], tap["y_um"], condition, "%.4f" % value, basis, "yes"])
 
+    print("%.0f MHz grade, clk at %.3f ns" % (arguments.mhz, arguments.period))
     print("full load %.3f mW (SRAMs %.3f), bound %.3f mW (SRAMs %.3f at the datasheet figures)"
           % (full["total"], full["macros"], bound_mw, datasheet_mw))
     for net in RAILS:

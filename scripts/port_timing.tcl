@@ -70,6 +70,7 @@ proc launch_time {end} {
 # of the pin counts.
 set out [open $::env(PORT_CSV) w]
 puts $out "# $design"
+puts $out "# clk period [format %.3f [get_property [get_clocks clk] period]] ns"
 puts $out "port,direction,edge,check,figure_ns,slack_ns,group,endpoint"
 set found 0
 set clocks [lmap clock [all_clocks] { get_full_name [lindex [get_property $clock sources] 0] }]
