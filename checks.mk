@@ -225,7 +225,10 @@ define mbist_run
 	$(call netlist_simulation,mbist_tb,tests/netlist/mbist.f,$(CHECK_NETLIST) $(CELL_MODELS) \
 	  $(or $(MBIST_MODELS_$(1)),$(FAULT_SRAM_MODELS)),$(CHECK_OUT)/mbist/$(1),$(CHECK_BENCH_CLK) $(MBIST_PLUSARGS_$(1)))
 	@if $(call run_passed,$(CHECK_OUT)/mbist/$(1),mbist,$(CHECK_PERIOD_NS)); then echo "PASS run $(1)"; \
-	  else grep -E '^FAIL ' $(CHECK_OUT)/mbist/$(1)/simulation.log; echo "FAIL run $(1)"; fi
+	  else grep -E '^FAIL ' $(CHECK_OUT)/mbist/$(1)/simulation.log; \
+	  grep -qE 'clk period $(subst .,\.,$(CHECK_PERIOD_NS)) ns$$' $(CHECK_OUT)/mbist/$(1)/simulation.log \
+	    || echo "FAIL run $(1): the testbench did not run at clk period $(CHECK_PERIOD_NS) ns"; \
+	  echo "FAIL run $(1)"; fi
 
 endef
 
