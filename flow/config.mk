@@ -106,7 +106,7 @@ export SRAM_CLOCK_ADVANCE = 0.7
 # and 64 enables' worth of buffering, and their outputs have over 2 ns to
 # spare at 120 MHz: their gate's clock comes this much later (gate=ns,
 # flow/clock_offsets.tcl), within the port registers' 0.5 ns of the mean.
-export CLOCK_GATE_OFFSETS = u_clock_reset.u_result_gate.u_cell=0.3
+export CLOCK_GATE_OFFSETS = u_clock_reset.u_result_gate.u_cell=0.15
 
 # Hold into the SRAMs at the fast corner needs its own margin. Setup is
 # repaired with margin for the fill and for sign-off's extraction.
