@@ -45,6 +45,8 @@ spare-eco:
 	$(call fill_and_stream,$(ECO_VARIANT))
 	head -4 $(ECO_FLOW_REPORTS)/6_corner_timing.rpt
 
+# Sign-off's frozen check compares every layer that the database holds.
+# Activ has none, so its fill is compared here, on the GDS alone.
 	$(KLAYOUT_PYTHON) scripts/compare_base_layers.py $(ECO_RESULTS)/6_final.gds $(ECO_REFERENCE_GDS) \
 	  --layer-properties $(ECO_LAYERS) --top $(TOP) > $(ECO_BUILD)/base_layers.txt; \
 	  status=$$?; cat $(ECO_BUILD)/base_layers.txt; exit $$status
