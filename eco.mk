@@ -2,7 +2,7 @@
 #  eco.mk   metal-only change on spare cells, streamed and proven
 # ============================================================================
 
-.PHONY: spare-eco
+.PHONY: spare-eco spare-eco-signoff
 
 ECO_VARIANT       := spare_eco
 ECO_RESULTS       := $(dir $(RESULTS))$(ECO_VARIANT)
@@ -67,3 +67,35 @@ spare-eco:
 	python3 scripts/fill_modes.py $(ECO_BUILD)/modes.tsv --layouts released changed \
 	  --check changed --setup $(FILL_SETUP_MARGIN) --hold $(FILL_HOLD_MARGIN) > $(ECO_BUILD)/modes.txt; \
 	  status=$$?; cat $(ECO_BUILD)/modes.txt; exit $$status
+
+# ----------------------------------------------------------------------------
+#  Sign-off of the change
+# ----------------------------------------------------------------------------
+
+ECO_SIGNOFF_CONFIG_103 := signoff/uhuru_sme_eco.toml
+ECO_SIGNOFF_CONFIG_120 := signoff/uhuru_sme_eco_120.toml
+ECO_SIGNOFF_GRADES     ?= $(GRADES)
+ECO_SIGNOFF_ARGS       ?= --release
+
+# $(1) grade
+define eco_signoff
+echo "signoff run $(ECO_SIGNOFF_CONFIG_$(1)) -D variant=$(ECO_VARIANT) $(ECO_SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/eco_$(1) > $(ECO_BUILD)/signoff_$(1).log"; \
+	signoff run $(ECO_SIGNOFF_CONFIG_$(1)) -D variant=$(ECO_VARIANT) $(ECO_SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/eco_$(1) \
+	  > $(ECO_BUILD)/signoff_$(1).log 2>&1 || status=1; \
+	grep -E '^(FAIL|ERROR)|^ +(fail|error) ' $(ECO_BUILD)/signoff_$(1).log; \
+	verdicts="$$verdicts$(1) MHz: $$(grep '^SIGNOFF' $(ECO_BUILD)/signoff_$(1).log || echo 'no verdict in $(ECO_BUILD)/signoff_$(1).log')\n"; \
+	
+endef
+
+# Every grade is signed off in a folder of its own, and each runs even when
+# another fails. Like spare-eco, the target names no file of the main flow
+# as a prerequisite.
+spare-eco-signoff:
+	$(foreach grade,$(ECO_SIGNOFF_GRADES),$(if $(ECO_SIGNOFF_CONFIG_$(grade)),,$(error no ECO sign-off configuration of grade $(grade))))
+	@for file in $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.gds $(RESULTS)/6_final.def; do \
+	  [ -f "$$file" ] || { echo "FAIL spare-eco-signoff: missing $$file"; exit 1; }; \
+	done
+	mkdir -p $(ECO_BUILD)
+	@status=0; verdicts=""; \
+	$(foreach grade,$(ECO_SIGNOFF_GRADES),$(call eco_signoff,$(grade))) \
+	printf '%b' "$$verdicts"; exit $$status
