@@ -83,7 +83,7 @@ echo "signoff run $(ECO_SIGNOFF_CONFIG_$(1)) -D variant=$(ECO_VARIANT) $(ECO_SIG
 	signoff run $(ECO_SIGNOFF_CONFIG_$(1)) -D variant=$(ECO_VARIANT) $(ECO_SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/eco_$(1) \
 	  > $(ECO_BUILD)/signoff_$(1).log 2>&1 || status=1; \
 	grep -E '^(FAIL|ERROR)|^ +(fail|error) ' $(ECO_BUILD)/signoff_$(1).log; \
-	verdicts="$$verdicts$(1) MHz: $$(grep '^SIGNOFF' $(ECO_BUILD)/signoff_$(1).log || echo 'no verdict in $(ECO_BUILD)/signoff_$(1).log')\n"; \
+	verdicts="$${verdicts}$(1) MHz: $$(grep '^SIGNOFF' $(ECO_BUILD)/signoff_$(1).log || echo 'no verdict in $(ECO_BUILD)/signoff_$(1).log')\n"; \
 	
 endef
 
