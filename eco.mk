@@ -19,7 +19,7 @@ ECO_LAYERS        ?= $(PLATFORM_DIR)/sg13g2.lyp
 ECO_SCRIPT        ?= flow/spare_eco.tcl
 
 # Pins whose setup (slow) and hold (fast) slack is read before and after
-ECO_TIMED_PINS    ?= _53884_/B1
+ECO_TIMED_PINS    ?= _48224_/C1
 
 # The change starts from the released database in a variant of its own.
 # It names no file of the main flow as a prerequisite, so that it never
