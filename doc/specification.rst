@@ -406,6 +406,9 @@ mbist  9.708 ns   100 ns     test_mode 0, scan_en 0, BIST select register free
 shift  40 ns      100 ns     test_mode 1, scan_en 1
 =====  =========  =========  ===================================================
 
+The periods of ``clk`` above are those of the 103 MHz grade. The 120 MHz
+grade clocks func and mbist at 8.333 ns on the same layout (section 12).
+
 Setup and hold are checked in every mode at the slow corner (1.08 V, 125 C)
 and at the fast corner, with 5% OCV. The fast corner pairs the cells'
 library at 1.32 V and -40 C with the SRAMs' views at 1.32 V and -55 C, the
@@ -478,8 +481,10 @@ Total                          2.71      2.85 with a 5% late derate
 =============================  ========  ==============================================
 
 The margin to 3.0 ns is thin, so the tree is built and measured at the first
-placement. Only the model SRAMs' clocks are advanced, by up to 0.3 ns,
-because their read is the longest path (section 9.1).
+placement. The model SRAMs' clocks are advanced, by up to 0.7 ns, because
+their read is the longest path (section 9.1), and the result stream's
+gate is clocked up to 0.15 ns late (section 12.3). The budget holds for
+both grades, since the tree does not depend on the period.
 
 6.5 Timing Exceptions
 ---------------------
@@ -845,8 +850,9 @@ Hold is first repaired after global routing with a margin of 0.1 ns, but
 the global-route estimates overstate the wires of these short paths by about
 60%, so the routed design loses most of that margin. The ECO stage therefore
 extracts the routed design per corner, repairs every endpoint to 0.05 ns of
-hold and 0.25 ns of setup, routes the changed nets again, repairs antennas
-and places fill. The targets at sign-off are 0.03 ns of hold and 0.2 ns of
+hold and 0.4 ns of setup at 120 MHz, routes the changed nets again, repairs
+antennas and places fill. The setup margin allows for the fill, which
+sign-off's extraction leaves out (section 12.3). The targets at sign-off are 0.03 ns of hold and 0.2 ns of
 setup in every mode.
 
 8.6 Spare Cells
@@ -1068,13 +1074,20 @@ coverage and mutants, equivalence, clock-domain crossings, setup and hold in
 every mode at the slow and fast corners with extracted parasitics and 5% OCV,
 port budgets, slew, capacitance and fanout, placement, routing, antennas,
 the power grid, static IR drop, DRC and LVS. The limits are those of this
-specification and are kept in the sign-off configuration.
+specification and are kept in the sign-off configuration of each speed
+grade (section 12.1). The metal-only ECO stage has a configuration of its
+own at each grade, which adds a frozen table against the released layout
+and goals of no cell added, removed, resized or moved.
 
 10.4 Project Scripts
 --------------------
 
 The checks below are not made by the sign-off command and are the project's
 own scripts, each a make target. Each was seen to fail on a broken input.
+The checks of the final design run at one speed grade at a time
+(``make check-own GRADE=103`` or ``GRADE=120``, both with ``make
+check-grades``), timing with the grade's constraints and simulating at its
+clock period, and each fails on a result of another period.
 
 =============  =====================  ==========================================
 Target         Script                 Check
@@ -1101,9 +1114,14 @@ timing                                at the fast corner of every mode with the
                                       layout tool's extraction, which counts
                                       the fill, against 0.2 and 0.03 ns
 spare-eco      metal-only change      the change rules, and the changed GDS's
-                                      layers below Metal1 equal to the released
-                                      GDS's (Uhuru-SME Integration Notes,
-                                      section 7.3)
+                                      Activ fill, which the database lacks,
+                                      equal to the released GDS's (Uhuru-SME
+                                      Integration Notes, section 7.3). The
+                                      rest of the change is judged by sign-off
+                                      (``make spare-eco-signoff``)
+grade-files-   grade files            the 120 MHz limits and design file equal
+check                                 to the 103 MHz ones but for the period of
+                                      clk and the crossing bound, run in CI
 check-         floorplan              keep-outs, pin sides and heights, macro
 floorplan                             orientation, chains and routing layers,
                                       run in CI
@@ -1117,3 +1135,87 @@ called for no RTL change, because timing closed at every corner and the
 remaining work is in the layout. The outline is fixed with it at a core of
 2,885.76 x 2,060.10 um (section 8.1). A later RTL change needs a reason from
 a report, a review or a failing test, written in its commit.
+
+The RTL stays frozen at that commit for the 120 MHz grade (section 12),
+which closed on the layout alone (run r17).
+
+12 Speed Grades
+===============
+
+12.1 Grades
+-----------
+
+One RTL and one layout serve two speed grades of ``clk``. A chip receives a
+single GDS, so the layout is closed at the faster grade, and the 103 MHz
+grade is signed off on that same layout as a slower bin. The grades differ
+only in the period of ``clk`` in func and mbist and in the bound on
+crossings and asynchronous inputs, which is one core period. Scan shift
+stays at 40 ns and ``tck`` at 100 ns in both. Each grade has its own
+sign-off configuration, limits and design file, as below.
+
+=======  ========  ========  ==========================  =================================  ===============
+Grade    clk       Bound     Configuration               Limits                             Design file
+=======  ========  ========  ==========================  =================================  ===============
+103 MHz  9.708 ns  9.708 ns  signoff/uhuru_sme.toml      signoff/uhuru_sme.limits.toml      design.json
+120 MHz  8.333 ns  8.333 ns  signoff/uhuru_sme_120.toml  signoff/uhuru_sme_120.limits.toml  design_120.json
+=======  ========  ========  ==========================  =================================  ===============
+
+The constraints take the grade's core period from ``CORE_PERIOD_NS``
+(constraints/grade.sdc), which each mode of a configuration sets, and stop
+without it. The 120 MHz limits and design file are written from the
+103 MHz ones by scripts/grade_files.py, and ``make grade-files-check``
+fails on any other difference. The bench of the 120 MHz design file runs
+at 8.333 ns, so that grade's power windows and activity are its own.
+
+12.2 Targets at 120 MHz
+-----------------------
+
+Every target not named below is as at 103 MHz. The port budgets stay in
+nanoseconds, because the neighbours' delays do not scale with the clock.
+
+===============================  ===============================================
+Target                           120 MHz grade
+===============================  ===============================================
+clk in func and mbist            8.333 ns, setup uncertainty 0.3 ns, hold
+                                 0.05 ns, 5% OCV
+west stream (s_axis)             3.9 ns input and output delay
+east stream (m_axis)             4.9 ns input and output delay
+test pins                        40% of the period that they run at
+crossings, asynchronous inputs   bound to 8.333 ns
+setup slack                      at least +0.2 ns at the slow corner in every
+                                 mode, in sign-off and with the fill
+hold slack                       at least +0.03 ns at the fast corner in every
+                                 mode, in sign-off and with the fill
+clock insertion delay            at most 3.0 ns at the slow corner
+flops behind a clock gate        at least 95%
+utilization                      53% +- 2 in the same outline
+throughput                       16 cycles per 64-point pose, the bound loop
+                                 within eight cycles of the model-store read
+idle standard-cell power         at most 15% of full load, bench at 8.333 ns
+ROI-load standard-cell power     at most 35% of full load, bench at 8.333 ns
+SRAM accesses                    none unused
+static drop                      within 2% at 1.25 times full load, 1.6% at
+                                 the measured power
+===============================  ===============================================
+
+12.3 Closure at 120 MHz
+-----------------------
+
+Three path classes were short at 8.333 ns on the 103 MHz layout. The model
+SRAM read takes about 7.7 ns at the slow corner with the late derate, so
+each model bank's clock is taken from higher up its branch of the tree,
+up to 0.7 ns ahead of its capture flops (``SRAM_CLOCK_ADVANCE``). Its
+address, enable and gate inputs had over 1.4 ns to spare and give up that
+lead. The result stream's data registers take ``m_axis_tready`` after its
+4.9 ns budget and the enable's buffering to 64 flops, while their outputs
+have about 2 ns to spare. Their gate's clock is therefore made later by a
+buffer in front of the gate (``CLOCK_GATE_OFFSETS``, up to 0.15 ns), which
+keeps every sink within the 3.0 ns insertion budget and the port registers
+within 0.5 ns of the mean arrival. The input parser's clock gate, which
+stands near the root, closed through timing repair of its enable logic.
+
+Setup is repaired with 0.2 ns of margin after the tree and with 0.4 ns in
+the ECO stage (section 8.5), since the fill takes up to about 0.1 ns of
+the worst paths and sign-off's extraction leaves the fill out. The own
+check of the timing with fill (``make check-own GRADE=120``) holds the
+filled layout to the margins of section 12.2 in every mode.
