@@ -887,8 +887,9 @@ The core is cut into squares of 320 um, and every square that holds ten or
 more logic cells gets one group at the centroid of those cells, so groups
 follow the logic into the spine, the channels between the macros and the
 port rows. A group takes 232 um2 of spares and 36 um2 of ties. The squares
-give 43 groups and 11,623 um2, 1.5% of the logic cell area, which is the
-share that the count is set for (1 to 2%). The bound that the spare check
+gave 43 groups and 11,623 um2 (1.5% of the logic cell area) in release 1.2
+and 41 groups and 11,086 um2 (1.37%) on the 120 MHz layout (run r17),
+within the share that the count is set for (1 to 2%). The bound that the spare check
 holds is 320 um, one square, from any logic cell to the centroid of the
 nearest group.
 
@@ -937,8 +938,9 @@ Activ
 Fill shapes on Activ and Metal1 to Metal5 are 1 to 5 um wide, with
 0.8 um slots between metal shapes, and on TopMetal1 5 to 10 um wide with
 3 um slots. The script's estimate of run r16 puts Activ at 37.4%, Metal1
-to Metal5 at 38.7 to 47.2% and TopMetal1 at 42.6%, each at least 2 points
-inside the kit's global bounds (Activ 35 to 55%, Metal1 to Metal5 35 to
+to Metal5 at 38.7 to 47.2% and TopMetal1 at 42.6%, and that of run r17
+Activ at 37.4%, Metal1 to Metal5 at 38.7 to 46.9% and TopMetal1 at 42.6%,
+each at least 2 points inside the kit's global bounds (Activ 35 to 55%, Metal1 to Metal5 35 to
 60%, TopMetal1 25 to 70%); the kit's density deck in sign-off is the
 reading (Uhuru-SME Integration Notes, section 5.4).
 
