@@ -27,10 +27,10 @@ r10    26f2be7     extra DRC rules      --        --        --      --        0 
 r10    4388f00     extra DRC rules      --        --        --      --        0      --
 r10    766a721     extra DRC rules      --        --        --      --        0      --
 r10    712c9f1     extra rules, tiles   --        --        --      --        0      --
+r10    e255425     extra DRC rules      --        --        --      --        0      --
 r11    7606ab5     release, clean       +1.211    0.000     +0.100  0         0      792,693 um2
 r12    4388f00     sign-off, clean      +1.211    0.000     +0.100  0         0      792,693 um2
 r12    c2f585c     sign-off, clean      +1.211    0.000     +0.100  0         0      792,693 um2
-r10    e255425     extra DRC rules      --        --        --      --        0      --
 r13    1610a56     sign-off, clean      +1.211    0.000     +0.100  0         0      792,693 um2
 r13    91f0f1f     release 1.1, clean   +1.211    0.000     +0.100  0         0      792,693 um2
 r14    a69f085     fill trial, DRC      --        --        --      --        1      --
