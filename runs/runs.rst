@@ -39,17 +39,29 @@ r16    6b5939a     closure, whole       +1.175    0.000     +0.079  0         0 
 r16    b46c1a7     release run, clean   +1.175    0.000     +0.079  0         0      802,342 um2
 r16    6b5939a     DRC decks, density   --        --        --      --        1      --
 r16    7e4e5df     release 1.2, clean   +1.175    0.000     +0.079  0         0      802,342 um2
+r17    4cba607     attempt 1, 120 MHz   +0.440    0.000     +0.101  0         0      814,207 um2
+r17    e05e02d     attempt 2, 120 MHz   +0.484    0.000     +0.094  0         0      818,717 um2
+r17    e05e02d     closure, 120 MHz     +0.472    0.000     +0.089  0         0      818,717 um2
+r17    e05e02d     closure, 103 MHz     +1.847    0.000     +0.089  0         0      818,717 um2
+r17    7a293ae     release 2.0, 120     +0.472    0.000     +0.089  0         0      818,717 um2
+r17    7a293ae     release 2.0, 103     +1.847    0.000     +0.089  0         0      818,717 um2
+r17    c591474     ECO sign-off, both   +0.472    0.000     +0.089  --        0      818,717 um2
+r17    8a4f025     ECO, release bars    +0.472    0.000     +0.089  --        0      818,717 um2
 =====  ==========  ===================  ========  ========  ======  ========  =====  ===========
 
 The records are r01_first_synthesis.rst, r02_bench_integration.rst,
 r03_placed_trial.rst, r04_mutants.rst, r05_first_full_pass.rst,
 r06_signoff.rst, r07_mutants.rst, r08_handoff.rst, r09_closure.rst,
 r10_extra_drc.rst, r11_release.rst, r12_closing.rst,
-r13_wide_fillers.rst, r14_fill_trial.rst, r15_spare_eco.rst and
-r16_release_1_2.rst. From r05 on, slack
-is sign-off's, with extracted parasitics and propagated clocks; sign-off's
+r13_wide_fillers.rst, r14_fill_trial.rst, r15_spare_eco.rst,
+r16_release_1_2.rst and r17_release_2_0.rst. From r05 on, slack
+is sign-off's, with extracted parasitics and propagated clocks, except for
+the two attempts of r17, whose slack is the flow's final report of the
+layout without fill. Sign-off's
 extraction leaves the metal fill of r16 out, and the slack with fill is in
-r16, section 2. Overflow is
+r16, section 2, and r17, section 4. The rows of r17 are at the period of
+their grade, 8.333 ns for 120 MHz and 9.708 ns for 103 MHz; its ECO row
+gives the 120 MHz figures and sign-off's DRC markers. Overflow is
 the global router's, and DRC is the router's count after detailed routing,
 or for r10 the markers of the kit's extra-rule decks that finished in
 sign-off (seven of nine in the runs at 26f2be7 and 4388f00, eight of nine
@@ -57,5 +69,6 @@ at 766a721, all nine at e255425) and of the project's own run of the
 kit's extra deck on tiles (make drc-tiles); for r14 and the decks row of r16 the markers of
 sign-off's DRC with density on the filled GDS; for r15 the router's count
 on the changed nets. The sign-off figures of
-the closure run of r16 are recorded in signoff.csv by the command's
---record option (those of r11 before it).
+the closure runs of r17 at both grades and of its ECO configurations are
+recorded in signoff.csv by the command's --record option (those of r16
+and r11 before them).
