@@ -444,7 +444,7 @@ fill-modes: $(FINAL_DEF)
 	done; done
 	rm -f $(FILL_MODE_TABLE)
 	$(foreach layout,reference unfilled filled,$(foreach corner,slow fast,$(foreach mode,$(FILL_MODES),$(call mode_slack,$(layout),$(corner),$(mode),$(call fill_layout_db,$(layout)),$(FILL_TIMING)/$(layout)_$(corner).spef,$(FILL_MODE_TABLE),$(FILL_TIMING)))))
-	python3 scripts/fill_modes.py $(FILL_MODE_TABLE) --layouts reference unfilled filled \
+	python3 scripts/fill_modes.py $(FILL_MODE_TABLE) --layouts reference unfilled filled --period $(GRADE_PERIOD_$(FLOW_GRADE)) \
 	  --check filled --setup $(FILL_SETUP_MARGIN) --hold $(FILL_HOLD_MARGIN) > $(FILL_TIMING)/modes.txt; \
 	  status=$$?; cat $(FILL_TIMING)/modes.txt; exit $$status
 

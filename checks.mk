@@ -175,7 +175,7 @@ check-fill-timing:
 	$(call require,$(CHECK_FILL_DB) $(CHECK_FILL_DB:.odb=_slow.spef) $(CHECK_FILL_DB:.odb=_fast.spef))
 	rm -rf $(CHECK_OUT)/fill_timing && mkdir -p $(CHECK_OUT)/fill_timing
 	$(foreach corner,slow fast,$(foreach mode,$(FILL_MODES),$(CHECK_GRADE_ENV) $(call mode_slack,filled,$(corner),$(mode),$(CHECK_FILL_DB),$(CHECK_FILL_DB:.odb=_$(corner).spef),$(CHECK_OUT)/fill_timing/modes.tsv,$(CHECK_OUT)/fill_timing)))
-	python3 scripts/fill_modes.py $(CHECK_OUT)/fill_timing/modes.tsv --layouts filled \
+	python3 scripts/fill_modes.py $(CHECK_OUT)/fill_timing/modes.tsv --layouts filled --period $(CHECK_PERIOD_NS) \
 	  --check filled --setup $(FILL_SETUP_MARGIN) --hold $(FILL_HOLD_MARGIN) > $(CHECK_OUT)/fill_timing/modes.txt; \
 	  status=$$?; grep -E '^(PASS|FAIL)|^fill modes' $(CHECK_OUT)/fill_timing/modes.txt; exit $$status
 

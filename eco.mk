@@ -64,7 +64,7 @@ spare-eco:
 # corners, and the margins of the specification on the changed layout.
 	rm -f $(ECO_BUILD)/modes.tsv
 	$(foreach corner,slow fast,$(foreach mode,$(FILL_MODES),$(call mode_slack,released,$(corner),$(mode),$(ECO_BASE),$(ECO_BUILD)/released_$(corner).spef,$(ECO_BUILD)/modes.tsv,$(ECO_BUILD))$(call mode_slack,changed,$(corner),$(mode),$(ECO_RESULTS)/6_final.odb,$(ECO_BUILD)/changed_$(corner).spef,$(ECO_BUILD)/modes.tsv,$(ECO_BUILD))))
-	python3 scripts/fill_modes.py $(ECO_BUILD)/modes.tsv --layouts released changed \
+	python3 scripts/fill_modes.py $(ECO_BUILD)/modes.tsv --layouts released changed --period $(GRADE_PERIOD_$(FLOW_GRADE)) \
 	  --check changed --setup $(FILL_SETUP_MARGIN) --hold $(FILL_HOLD_MARGIN) > $(ECO_BUILD)/modes.txt; \
 	  status=$$?; cat $(ECO_BUILD)/modes.txt; exit $$status
 

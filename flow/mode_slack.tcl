@@ -19,6 +19,12 @@ set ::env(SIGNOFF_MODE) $mode
 set ::clock_tree_built 1
 read_sdc $sdc
 
+# Period of clk as read
+set clock [get_clocks -quiet clk]
+if { [llength $clock] != 1 } { error "mode_slack: no clock clk in mode $mode" }
+set period [format %.4f [get_property $clock period]]
+puts "mode_slack: $::env(MODE_LAYOUT) $mode $::env(MODE_CORNER) clk period $period ns"
+
 proc worst { side } {
   set paths [find_timing_paths -path_delay $side -group_path_count 1 -endpoint_path_count 1]
   if { [llength $paths] == 0 } { error "mode_slack: no $side path in mode $::env(MODE_NAME)" }
@@ -37,6 +43,6 @@ proc worst { side } {
 lassign [worst max] setup setup_end
 lassign [worst min] hold hold_end
 set out [open $::env(MODE_OUT) a]
-puts $out [join [list $::env(MODE_LAYOUT) $mode $::env(MODE_CORNER) $setup $hold $setup_end $hold_end] \t]
+puts $out [join [list $::env(MODE_LAYOUT) $mode $::env(MODE_CORNER) $period $setup $hold $setup_end $hold_end] \t]
 close $out
 puts "mode_slack: $::env(MODE_LAYOUT) $mode $::env(MODE_CORNER) setup $setup ns at $setup_end, hold $hold ns at $hold_end"
