@@ -43,8 +43,10 @@ endef
 
 # The placed netlist's job and command line serve the routed one as well.
 # Only exit 0 of the checker passes, and its closing lines are kept.
+# The RTL and synthesis stages are those of the hand-off's release
+# (HANDOFF_RTL, HANDOFF_STAGES).
 # $(1) netlist without scan outputs, $(2) folder, $(3) summary
 define prove_handoff_equivalence
-	$(call prove_equivalence,$(RTL),$(1),$(SYNTH_DIR)/stages,$(2))
+	$(call prove_equivalence,$(HANDOFF_RTL),$(1),$(HANDOFF_STAGES),$(2))
 	tail -5 $(2)/check.log > $(3)
 endef

@@ -64,3 +64,24 @@ define prove_equivalence
 	  status=$$?; tail -5 check.log; \
 	  if [ $$status -ne 0 ]; then echo "equivalence: exit $$status"; exit 1; fi
 endef
+
+# A proof that two designs differ: the same job as prove_equivalence, which
+# must end in the checker's verdict of a difference with the differing
+# points listed. Exit 2 (no answer), a crash or an equivalence fails it.
+# $(1) RTL, $(2) netlist without scan outputs, $(3) synthesis stages,
+# $(4) folder, given by its real path
+define prove_difference
+	rm -rf $(4) && mkdir -p $(4)/in
+	cp $(2) $(4)/in/netlist.v
+	cp -r $(3) $(4)/in/stages
+	$(GATESYN) ref --top $(TOP) $(addprefix --lib ,$(SLOW_LIBS)) \
+	  --remove-port scan_out --threads $(TOOL_THREADS) \
+	  -o $(4)/in/reference.v $(abspath $(1)) > $(4)/reference.log 2>&1 \
+	  || { tail -20 $(4)/reference.log; exit 1; }
+	sed -e "s|@LIBS@|$(subst $(space),$(comma) ,$(patsubst %,'%',$(SLOW_LIBS)))|" \
+	    -e 's|@THREADS@|$(TOOL_THREADS)|' $(EQUIVALENCE_JOB) > $(4)/job.yaml
+	cd $(4) && $(EQCHECK) --config job.yaml > check.log 2>&1; status=$$?; \
+	  grep -E 'points that differ|Verdict:' check.log | cut -c1-400; \
+	  if [ $$status -ne 1 ]; then echo "difference: exit $$status, no decided difference"; exit 1; fi; \
+	  echo "difference: exit 1, the designs differ"
+endef
