@@ -144,14 +144,62 @@ $(HANDOFF_NETLIST) $(HANDOFF_FUNCTIONAL) &: $(HANDOFF_STAMP)/netlist.sum
 # ----------------------------------------------------------------------------
 
 # Each grade gets the constraints of every mode unchanged, but for a
-# grade.sdc that sets the grade's period. The models are written from a
-# copy of the model grade's set without driving cells.
+# grade.sdc that sets the grade's period and a ports.sdc in which the
+# sign-off helper's port budgets are written out. The models are written
+# from a copy of the model grade's set without driving cells.
 HANDOFF_MODEL_SDC := $(HANDOFF_WORK)/sdc/$(notdir $(FLOW_SDC))
+HANDOFF_PORT_SDC  := $(filter %/ports.sdc,$(SDC_FILES))
+HANDOFF_ARRIVAL   := $(HANDOFF_WORK)/arrival
+
+ifeq ($(HANDOFF_PORT_SDC),)
+$(error handoff.mk: the constraints hold no ports.sdc with the port budgets)
+endif
+
+# The helper picks the register nearest the mean clock arrival of the
+# corners that the session has loaded, and the nearest one differs from
+# corner to corner. Each corner therefore has a set of its own, in a
+# folder of the grade, with its register as the budgets' reference pin.
+# That set is for a reading of the netlist with the corner's SPEF. The
+# grade's own set counts the budgets from the ideal clock edges, as the
+# helper does where it sees no register. It goes with the timing models,
+# whose arcs hold the clock tree.
+HANDOFF_CORNER_SDCS := $(foreach g,$(HANDOFF_GRADES),$(foreach c,$(HANDOFF_CORNERS),\
+                         $(addprefix $(HANDOFF)/sdc/$(g)/$(c)/,$(HANDOFF_SDC_NAMES))))
+HANDOFF_SDCS        += $(HANDOFF_CORNER_SDCS)
+HANDOFF_ARRIVALS    := $(foreach g,$(HANDOFF_GRADES),$(foreach c,$(HANDOFF_CORNERS),$(HANDOFF_ARRIVAL)/$(g)/$(c).csv))
+
+# ----------------------------------------------------------------------------
+#  Reference registers
+# ----------------------------------------------------------------------------
+
+# The routed block with one corner's SPEF and the flow's constraints at
+# the grade's period, as sign-off reads them
+HANDOFF_ARRIVAL_SETTINGS = $(HANDOFF_VIEW_SETTINGS) $(foreach c,$(HANDOFF_CORNERS),$(LIBS_$(c))) \
+                           $(foreach g,$(HANDOFF_GRADES),$(g)=$(GRADE_PERIOD_$(g)))
+$(eval $(call handoff_stamp,arrival,$(HANDOFF_DEF) $(SDC_FILES) scripts/port_arrival.tcl flow/annotation.tcl,HANDOFF_ARRIVAL_SETTINGS))
+
+# $(1) grade
+define handoff_grade_arrival
+$(HANDOFF_ARRIVAL)/$(1)/%.csv: $(HANDOFF)/$(TOP)_%.spef $(HANDOFF_STAMP)/arrival.sum
+	$$(if $$(LIBS_$$*),,$$(error no Liberty files for corner $$*))
+	mkdir -p $$(@D)
+	ARRIVAL_LIBS="$$(LIBS_$$*)" TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" ARRIVAL_DEF=$(HANDOFF_DEF) \
+	ARRIVAL_SPEF=$$< ARRIVAL_SDC=$(abspath $(FLOW_SDC)) ARRIVAL_CSV=$$@.new CORE_PERIOD_NS=$(GRADE_PERIOD_$(1)) \
+	  $$(call view_script,scripts/port_arrival.tcl,$$(@D)/$$*.log)
+	mv $$@.new $$@
+	grep '^reference' $$(@D)/$$*.log
+endef
+
+$(foreach g,$(HANDOFF_GRADES),$(eval $(call handoff_grade_arrival,$(g))))
+
+# ----------------------------------------------------------------------------
+#  Constraint sets
+# ----------------------------------------------------------------------------
 
 # $(1) grade
 define handoff_grade_sdc
 	mkdir -p $(HANDOFF)/sdc/$(1)
-	cp $(SDC_FILES) $(HANDOFF)/sdc/$(1)/
+	cp $(filter-out $(HANDOFF_PORT_SDC),$(SDC_FILES)) $(HANDOFF)/sdc/$(1)/
 	{ head -1 $(filter %/grade.sdc,$(SDC_FILES)); \
 	  echo "#  grade.sdc   core clock period of the $(1) MHz grade"; \
 	  head -1 $(filter %/grade.sdc,$(SDC_FILES)); \
@@ -159,14 +207,20 @@ define handoff_grade_sdc
 	  echo "# The block's own constraints read the period from CORE_PERIOD_NS. In the"; \
 	  echo "# hand-off each grade has a set of its own, with the period fixed here."; \
 	  echo "set core_period $(GRADE_PERIOD_$(1))"; } > $(HANDOFF)/sdc/$(1)/grade.sdc
+	python3 scripts/resolve_port_arrival.py --sdc $(HANDOFF_PORT_SDC) --out $(HANDOFF)/sdc/$(1)/ports.sdc
+	$(foreach c,$(HANDOFF_CORNERS),mkdir -p $(HANDOFF)/sdc/$(1)/$(c)
+	cp $(addprefix $(HANDOFF)/sdc/$(1)/,$(filter-out ports.sdc,$(HANDOFF_SDC_NAMES))) $(HANDOFF)/sdc/$(1)/$(c)/
+	python3 scripts/resolve_port_arrival.py --sdc $(HANDOFF_PORT_SDC) --arrival $(HANDOFF_ARRIVAL)/$(1)/$(c).csv \
+	  --corner $(c) --out $(HANDOFF)/sdc/$(1)/$(c)/ports.sdc
+	)
 
 endef
 
 HANDOFF_SDC_SETTINGS = $(SDC_FILES) $(foreach g,$(HANDOFF_GRADES),$(g)=$(GRADE_PERIOD_$(g))) \
-                       $(HANDOFF_MODEL_GRADE) $(value handoff_grade_sdc)
-$(eval $(call handoff_stamp,constraints,$(SDC_FILES),HANDOFF_SDC_SETTINGS))
+                       $(HANDOFF_MODEL_GRADE) $(HANDOFF_CORNERS) $(value handoff_grade_sdc)
+$(eval $(call handoff_stamp,constraints,$(SDC_FILES) scripts/resolve_port_arrival.py,HANDOFF_SDC_SETTINGS))
 
-$(HANDOFF_MODEL_SDC) $(HANDOFF_SDCS) &: $(HANDOFF_STAMP)/constraints.sum
+$(HANDOFF_MODEL_SDC) $(HANDOFF_SDCS) &: $(HANDOFF_ARRIVALS) $(HANDOFF_STAMP)/constraints.sum
 	$(open_handoff)
 	rm -rf $(HANDOFF_WORK)/sdc $(HANDOFF)/sdc
 	$(foreach g,$(HANDOFF_GRADES),$(call handoff_grade_sdc,$(g)))
@@ -175,8 +229,50 @@ $(HANDOFF_MODEL_SDC) $(HANDOFF_SDCS) &: $(HANDOFF_STAMP)/constraints.sum
 	  $(HANDOFF)/sdc/$(HANDOFF_MODEL_GRADE)/$(f) > $(HANDOFF_WORK)/sdc/$(f);)
 	@if grep -n 'set_driving_cell' $(HANDOFF_WORK)/sdc/*.sdc; then \
 	  echo "a driving cell is left in the model constraints"; exit 1; fi
-	@if grep -n 'env(CORE_PERIOD_NS)' $(HANDOFF)/sdc/*/*.sdc $(HANDOFF_WORK)/sdc/*.sdc; then \
+	@if grep -rn 'env(CORE_PERIOD_NS)' $(HANDOFF)/sdc $(HANDOFF_WORK)/sdc; then \
 	  echo "the hand-off constraints read the period from the environment"; exit 1; fi
+	@python3 scripts/check_sdc_sources.py $(HANDOFF_SDCS) $(HANDOFF_WORK)/sdc/*.sdc > /dev/null \
+	  || { python3 scripts/check_sdc_sources.py $(HANDOFF_SDCS) $(HANDOFF_WORK)/sdc/*.sdc; exit 1; }
+
+# ----------------------------------------------------------------------------
+#  Constraints against the flow's
+# ----------------------------------------------------------------------------
+
+# No set may source a file outside its folder, nor name the sign-off helper
+$(HANDOFF_WORK)/sdc_sources.log: $(HANDOFF_SDCS) scripts/check_sdc_sources.py
+	$(call handoff_check,$@,python3 scripts/check_sdc_sources.py $(HANDOFF_SDCS))
+
+# The routed block is timed flat at each grade and corner, once with the
+# flow's constraints and the helper and once with the corner's hand-off
+# set, which is read without CORE_PERIOD_NS
+HANDOFF_SLACK_SETTINGS = $(HANDOFF_VIEW_SETTINGS) $(foreach c,$(HANDOFF_CORNERS),$(LIBS_$(c))) $(HANDOFF_NO_GRADE)
+$(eval $(call handoff_stamp,slack,$(HANDOFF_DEF) $(SDC_FILES) scripts/port_timing.tcl flow/annotation.tcl,HANDOFF_SLACK_SETTINGS))
+
+# $(1) grade
+define handoff_grade_slack
+$(HANDOFF_PORTS)/$(1)/flow_%.csv: $(HANDOFF)/$(TOP)_%.spef $(HANDOFF_STAMP)/slack.sum
+	mkdir -p $$(@D)
+	PORT_LIBS="$$(LIBS_$$*)" TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" PORT_DEF=$(HANDOFF_DEF) \
+	PORT_SPEF=$$< PORT_SDC=$(abspath $(FLOW_SDC)) PORT_CSV=$$@ CORE_PERIOD_NS=$(GRADE_PERIOD_$(1)) \
+	  $$(call view_script,scripts/port_timing.tcl,$$(@D)/flow_$$*.log)
+
+$(HANDOFF_PORTS)/$(1)/handoff_%.csv: $(HANDOFF)/$(TOP)_%.spef $(HANDOFF_SDCS) $(HANDOFF_STAMP)/slack.sum
+	mkdir -p $$(@D)
+	PORT_LIBS="$$(LIBS_$$*)" TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" PORT_DEF=$(HANDOFF_DEF) \
+	PORT_SPEF=$$< PORT_SDC=$(abspath $(HANDOFF)/sdc/$(1)/$$*/$(notdir $(FLOW_SDC))) PORT_CSV=$$@ \
+	  $(HANDOFF_NO_GRADE) $$(call view_script,scripts/port_timing.tcl,$$(@D)/handoff_$$*.log)
+endef
+
+$(foreach g,$(HANDOFF_GRADES),$(eval $(call handoff_grade_slack,$(g))))
+
+HANDOFF_SLACK_CSVS = $(foreach g,$(HANDOFF_GRADES),$(foreach c,$(HANDOFF_CORNERS),\
+                       $(HANDOFF_PORTS)/$(g)/flow_$(c).csv $(HANDOFF_PORTS)/$(g)/handoff_$(c).csv))
+
+$(HANDOFF_WORK)/port_slack.log: $(HANDOFF_SLACK_CSVS) $(HANDOFF_WORK)/sdc_sources.log scripts/check_port_slack.py
+	$(call handoff_check,$@,python3 scripts/check_port_slack.py \
+	  $(foreach g,$(HANDOFF_GRADES),--period $(g)=$(GRADE_PERIOD_$(g))) \
+	  $(foreach g,$(HANDOFF_GRADES),$(foreach c,$(HANDOFF_CORNERS),\
+	    --corner $(g)/$(c)=$(HANDOFF_PORTS)/$(g)/flow_$(c).csv,$(HANDOFF_PORTS)/$(g)/handoff_$(c).csv)))
 
 # ----------------------------------------------------------------------------
 #  Timing models
@@ -373,7 +469,8 @@ $(foreach g,$(HANDOFF_GRADES),$(eval $(call handoff_grade_figures_check,$(g))))
 # ----------------------------------------------------------------------------
 
 HANDOFF_CHECKS := $(HANDOFF_WORK)/check.log $(HANDOFF_REPORT) $(HANDOFF_WORK)/netlist_check.log \
-                  $(foreach g,$(HANDOFF_GRADES),$(HANDOFF_WORK)/figures_check_$(g).log)
+                  $(foreach g,$(HANDOFF_GRADES),$(HANDOFF_WORK)/figures_check_$(g).log) \
+                  $(HANDOFF_WORK)/sdc_sources.log $(HANDOFF_WORK)/port_slack.log
 
 HANDOFF_FILES := $(HANDOFF)/$(TOP).gds $(HANDOFF_LEF) $(HANDOFF_NETLIST) $(HANDOFF_SPEFS) $(HANDOFF_LIBS) \
                  $(HANDOFF_SDCS) $(HANDOFF_SPARES) $(HANDOFF_FIGURES) $(HANDOFF_REPORT)
