@@ -506,7 +506,8 @@ SIGNOFF_CONFIG_120 := signoff/uhuru_sme_120.toml
 SIGNOFF_CONFIG     := $(SIGNOFF_CONFIG_$(GRADE))
 SIGNOFF_OUT        := $(BUILD)/signoff
 
-.PHONY: cases cases-check bench early signoff ci grade-files grade-files-check
+.PHONY: cases cases-check bench early signoff signoff-2.0 ci grade-files grade-files-check \
+        eco-files eco-files-check
 
 cases:
 	python3 tests/gen_cases.py
@@ -523,6 +524,14 @@ grade-files:
 grade-files-check:
 	python3 scripts/grade_files.py --check
 
+# Design files of the release 2.1 change, written from each grade's design
+# file (scripts/eco_design.py)
+eco-files:
+	python3 scripts/eco_design.py
+
+eco-files-check:
+	python3 scripts/eco_design.py --check
+
 # Testbench on the RTL, with coverage and mutants
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants \
@@ -534,23 +543,37 @@ early: $(PLACED_DEF)
 	  --out $(SIGNOFF_OUT)/early_$(g)$(newline))
 
 # Checks of every landing
-ci: cases-check grade-files-check bench place check-floorplan equivalence early
+ci: cases-check grade-files-check eco-files-check bench place check-floorplan equivalence early
 
-# Every check on the routed design with the release bars at both grades,
-# side by side, then the project's own checks of both grades and the
-# hand-off views, which run even when sign-off fails. The closure run adds
-# --record to SIGNOFF_ARGS; the runs start a minute apart, because both
-# write runs/signoff.csv at their end.
+# Release 2.1: the release 2.0 layout, built by the main flow and compared
+# with release 2.0's GDS, then the metal-only change on it with its proofs,
+# sign-off of the changed layout with the release bars at both grades side
+# by side, the project's own checks of both grades on it and the hand-off
+# views. Every step runs even when one before it fails. The closure run
+# adds --record to ECO_SIGNOFF_ARGS; the runs start a minute apart, because
+# both write runs/signoff.csv at their end.
+signoff: $(FINAL_DEF) $(FINAL)/$(TOP).png
+	mkdir -p $(SIGNOFF_OUT)
+	status=0; \
+	$(MAKE) --no-print-directory base-release-check || status=1; \
+	$(MAKE) --no-print-directory spare-eco || status=1; \
+	$(MAKE) --no-print-directory eco-differs || status=1; \
+	$(MAKE) --no-print-directory spare-eco-signoff || status=1; \
+	$(MAKE) --no-print-directory check-grades CHECK_DESIGN=eco || status=1; \
+	$(MAKE) --no-print-directory handoff HANDOFF_DESIGN=eco || status=1; exit $$status
+
+# Release 2.0's configurations on the main flow's layout, at both grades
+# side by side. Its closure run added --record to SIGNOFF_ARGS.
 SIGNOFF_ARGS ?= --release
 
-signoff: $(FINAL_DEF) $(FINAL)/$(TOP).png
+signoff-2.0: $(FINAL_DEF) $(FINAL)/$(TOP).png
 	mkdir -p $(SIGNOFF_OUT)
 	status=0; \
 	$(foreach g,$(GRADES),signoff run $(SIGNOFF_CONFIG_$(g)) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/full_$(g) \
 	  > $(SIGNOFF_OUT)/full_$(g).log 2>&1 & pid_$(g)=$$!; sleep 60; ) \
-	$(foreach g,$(GRADES),wait $$pid_$(g) || status=1; echo "sign-off at $(g) MHz:"; cat $(SIGNOFF_OUT)/full_$(g).log; ) \
-	$(MAKE) --no-print-directory check-grades || status=1; \
-	$(MAKE) --no-print-directory handoff || status=1; exit $$status
+	$(foreach g,$(GRADES),wait $$pid_$(g) || status=1; echo "sign-off of release 2.0 at $(g) MHz:"; \
+	  cat $(SIGNOFF_OUT)/full_$(g).log; ) \
+	exit $$status
 
 clean::
 	rm -rf $(SIGNOFF_OUT)

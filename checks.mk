@@ -16,20 +16,32 @@ CHECKS := $(BUILD)/checks
 #  Design under check
 # ----------------------------------------------------------------------------
 
-# Every check reads the final views unless told otherwise. CHECK_DESIGN=placed
-# points them at the placed design, whose clock, power and IR figures are
-# estimates without a tree or extracted parasitics.
-CHECK_DESIGN ?= final
+# Every check reads the views of release 2.1, the metal-only change on the
+# release 2.0 layout (CHECK_DESIGN=eco), whose netlist runs the patched
+# testbench and cases. CHECK_DESIGN=final points them at the main flow's
+# layout of release 2.0 and the sources of this checkout, and
+# CHECK_DESIGN=placed at the placed design, whose clock, power and IR
+# figures are estimates without a tree or extracted parasitics.
+CHECK_DESIGN ?= eco
 
 ifeq ($(CHECK_DESIGN),placed)
 CHECK_NETLIST ?= $(FLOW_DIR)/placed/$(TOP).v
 CHECK_DEF     ?= $(FLOW_DIR)/placed/$(TOP).def
 CHECK_SPEF    ?=
-else
+else ifeq ($(CHECK_DESIGN),eco)
+CHECK_NETLIST ?= $(BUILD)/eco/final/$(TOP).v
+CHECK_DEF     ?= $(BUILD)/eco/final/$(TOP).def
+CHECK_SPEF    ?= $(BUILD)/eco/final/$(TOP).spef
+else ifeq ($(CHECK_DESIGN),final)
 CHECK_NETLIST ?= $(FLOW_DIR)/final/$(TOP).v
 CHECK_DEF     ?= $(FLOW_DIR)/final/$(TOP).def
 CHECK_SPEF    ?= $(FLOW_DIR)/final/$(TOP).spef
+else
+$(error CHECK_DESIGN is $(CHECK_DESIGN), not eco, final or placed)
 endif
+
+# Testbenches, cases and SRAM models of the checked release
+CHECK_SOURCE := $(if $(filter eco,$(CHECK_DESIGN)),$(BUILD)/eco/source,.)
 
 CHECK_SDC  := constraints/func.sdc
 CHECK_LEFS  = $(TECH_LEF) $(CELL_LEFS)
@@ -106,7 +118,7 @@ CELL_MODELS       := $(KIT_REFERENCE)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
                      $(KIT_REFERENCE)/sg13g2_stdcell/verilog/sg13g2_udp.v
 KIT_SRAM_MODELS   := $(foreach m,$(SRAMS),$(KIT_REFERENCE)/sg13g2_sram/verilog/$(m).v) \
                      $(KIT_REFERENCE)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
-FAULT_SRAM_MODELS := tb/sram_macro_model.sv $(foreach m,$(SRAMS),tb/$(m).sv)
+FAULT_SRAM_MODELS := $(CHECK_SOURCE)/tb/sram_macro_model.sv $(foreach m,$(SRAMS),$(CHECK_SOURCE)/tb/$(m).sv)
 
 CORNER_LIBS_slow    := $(SLOW_LIBS)
 CORNER_LIBS_typical := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(ADDITIONAL_TYP_LIBS)
@@ -154,10 +166,14 @@ SPARE_MAX_DISTANCE ?= 320
 SPARE_AREA_SHARE   ?= 1.0 2.0
 SPARE_GATES        ?= 1 2
 
+# On the changed layout the spares of the change are in use
+CHECK_CHANGES := $(if $(filter eco,$(CHECK_DESIGN)),flow/eco_changes/bound_used.txt)
+
 check-spares:
-	$(call require,$(CHECK_DEF))
+	$(call require,$(CHECK_DEF) $(CHECK_CHANGES))
 	python3 scripts/check_spares.py --def $(CHECK_DEF) --lef $(CELL_LEFS) \
-	  --max-distance $(SPARE_MAX_DISTANCE) --area-share $(SPARE_AREA_SHARE) --gates $(SPARE_GATES)
+	  --max-distance $(SPARE_MAX_DISTANCE) --area-share $(SPARE_AREA_SHARE) --gates $(SPARE_GATES) \
+	  $(if $(CHECK_CHANGES),--changes $(CHECK_CHANGES))
 
 # ----------------------------------------------------------------------------
 #  Timing with fill
@@ -169,7 +185,7 @@ check-spares:
 # to the margins of the specification (FILL_SETUP_MARGIN, FILL_HOLD_MARGIN).
 # The Makefile's mode_slack takes the period from the environment, so the
 # grade's period is put in front of each of its sessions.
-CHECK_FILL_DB := $(RESULTS)/6_final.odb
+CHECK_FILL_DB := $(if $(filter eco,$(CHECK_DESIGN)),$(dir $(RESULTS))spare_eco,$(RESULTS))/6_final.odb
 
 check-fill-timing:
 	$(call require,$(CHECK_FILL_DB) $(CHECK_FILL_DB:.odb=_slow.spef) $(CHECK_FILL_DB:.odb=_fast.spef))
@@ -188,7 +204,7 @@ check-scan:
 	mkdir -p $(CHECK_OUT)
 	python3 scripts/scan_chains.py --netlist $(CHECK_NETLIST) --lef $(CHECK_LEFS) \
 	  --plusargs $(CHECK_OUT)/scan_chains.plusargs
-	$(call netlist_simulation,scan_tb,tests/netlist/scan.f,$(CHECK_NETLIST) $(CELL_MODELS) \
+	$(call netlist_simulation,scan_tb,$(CHECK_SOURCE)/tests/netlist/scan.f,$(CHECK_NETLIST) $(CELL_MODELS) \
 	  $(KIT_SRAM_MODELS),$(CHECK_OUT)/scan,,$(CHECK_OUT)/scan_chains.plusargs)
 	$(call bench_verdict,$(CHECK_OUT)/scan,scan)
 
@@ -198,7 +214,7 @@ check-scan:
 
 check-xprop:
 	$(call require,$(CHECK_NETLIST))
-	$(call netlist_simulation,xprop_tb,tests/netlist/xprop.f,$(CHECK_NETLIST) $(CELL_MODELS) \
+	$(call netlist_simulation,xprop_tb,$(CHECK_SOURCE)/tests/netlist/xprop.f,$(CHECK_NETLIST) $(CELL_MODELS) \
 	  $(KIT_SRAM_MODELS),$(CHECK_OUT)/xprop,$(CHECK_BENCH_CLK))
 	$(call bench_verdict,$(CHECK_OUT)/xprop,xprop,$(CHECK_PERIOD_NS))
 
@@ -222,7 +238,7 @@ MBIST_PLUSARGS_candidate := '+sram_fault=u_candidate_tracker.g_store[1].:40:0' +
 
 # $(1) run
 define mbist_run
-	$(call netlist_simulation,mbist_tb,tests/netlist/mbist.f,$(CHECK_NETLIST) $(CELL_MODELS) \
+	$(call netlist_simulation,mbist_tb,$(CHECK_SOURCE)/tests/netlist/mbist.f,$(CHECK_NETLIST) $(CELL_MODELS) \
 	  $(or $(MBIST_MODELS_$(1)),$(FAULT_SRAM_MODELS)),$(CHECK_OUT)/mbist/$(1),$(CHECK_BENCH_CLK) $(MBIST_PLUSARGS_$(1)))
 	@if $(call run_passed,$(CHECK_OUT)/mbist/$(1),mbist,$(CHECK_PERIOD_NS)); then echo "PASS run $(1)"; \
 	  else grep -E '^FAIL ' $(CHECK_OUT)/mbist/$(1)/simulation.log; \
@@ -254,8 +270,8 @@ POWER_TEST_full_load := workload
 POWER_TEST_idle      := idle
 POWER_TEST_roi_load  := roi_load
 POWER_SCOPE          := uhuru_sme_tb/dut
-POWER_BENCH_FILES    := tests/netlist/power.f tests/netlist/power_dump.sv tb/uhuru_sme_tb.sv \
-                        tb/uhuru_tb_pkg.sv tb/axis_rules.sv
+POWER_BENCH_FILES    := $(addprefix $(CHECK_SOURCE)/,tests/netlist/power.f tests/netlist/power_dump.sv \
+                        tb/uhuru_sme_tb.sv tb/uhuru_tb_pkg.sv tb/axis_rules.sv)
 
 # $(1) folder of the run
 define bench_passed
@@ -270,16 +286,16 @@ endef
 
 $(CHECK_OUT)/power/%/power.json: $(CHECK_INPUTS) $(POWER_BENCH_FILES) scripts/power.tcl
 	$(call require,$(CHECK_NETLIST) $(CHECK_DEF) $(CHECK_SPEF))
-	$(call netlist_simulation,uhuru_sme_tb power_dump,tests/netlist/power.f,$(CHECK_NETLIST) \
-	  $(CELL_MODELS) $(KIT_SRAM_MODELS),$(@D)/window,+test=$(POWER_TEST_$*) +cases=$(abspath tests/cases) \
+	$(call netlist_simulation,uhuru_sme_tb power_dump,$(CHECK_SOURCE)/tests/netlist/power.f,$(CHECK_NETLIST) \
+	  $(CELL_MODELS) $(KIT_SRAM_MODELS),$(@D)/window,+test=$(POWER_TEST_$*) +cases=$(abspath $(CHECK_SOURCE)/tests/cases) \
 	  $(CHECK_BENCH_CLK))
 	$(call bench_passed,$(@D)/window)
 	sed -n -e 's/^FIGURE $*_start_ns /+power_start_ns=/p' -e 's/^FIGURE $*_end_ns /+power_end_ns=/p' \
 	  $(@D)/window/simulation.log > $(@D)/window.plusargs
 	@[ "$$(wc -l < $(@D)/window.plusargs)" = 2 ] \
 	  || { echo "$*: no window in the FIGURE lines"; echo "power: 0 passed, 1 failed"; exit 1; }
-	$(call netlist_simulation,uhuru_sme_tb power_dump,tests/netlist/power.f,$(CHECK_NETLIST) \
-	  $(CELL_MODELS) $(KIT_SRAM_MODELS),$(@D)/dump,+test=$(POWER_TEST_$*) +cases=$(abspath tests/cases) \
+	$(call netlist_simulation,uhuru_sme_tb power_dump,$(CHECK_SOURCE)/tests/netlist/power.f,$(CHECK_NETLIST) \
+	  $(CELL_MODELS) $(KIT_SRAM_MODELS),$(@D)/dump,+test=$(POWER_TEST_$*) +cases=$(abspath $(CHECK_SOURCE)/tests/cases) \
 	  $(CHECK_BENCH_CLK) +power_vcd=activity.vcd,$(@D)/window.plusargs)
 	$(call bench_passed,$(@D)/dump)
 	grep '^FIGURE' $(@D)/window/simulation.log > $(@D)/window/figures

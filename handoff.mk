@@ -17,7 +17,26 @@ HANDOFF_WORK  := $(BUILD)/handoff_work
 HANDOFF_STAMP := $(HANDOFF_WORK)/stamps
 HANDOFF_PORTS := $(HANDOFF_WORK)/ports
 
-HANDOFF_FINAL   := $(FLOW_DIR)/final
+# The views are of release 2.1, the metal-only change on the release 2.0
+# layout, proven against the patched RTL. HANDOFF_DESIGN=final writes them
+# of the main flow's layout and the RTL of this checkout.
+HANDOFF_DESIGN ?= eco
+
+ifeq ($(HANDOFF_DESIGN),eco)
+HANDOFF_FINAL  := $(BUILD)/eco/final
+HANDOFF_RTL     = $(ECO_RTL)
+HANDOFF_STAGES  = $(ECO_SYNTH_DIR)/stages
+else ifeq ($(HANDOFF_DESIGN),final)
+HANDOFF_FINAL  := $(FLOW_DIR)/final
+HANDOFF_RTL     = $(RTL)
+HANDOFF_STAGES  = $(SYNTH_DIR)/stages
+else
+$(error HANDOFF_DESIGN is $(HANDOFF_DESIGN), not eco or final)
+endif
+
+HANDOFF_RELEASE_eco   := release 2.1, the metal-only change on the layout of release 2.0
+HANDOFF_RELEASE_final := the main flow's layout, release 2.0
+
 HANDOFF_DEF     := $(HANDOFF_FINAL)/$(TOP).def
 HANDOFF_CORNERS := slow typ fast
 
@@ -46,7 +65,7 @@ HANDOFF_MODEL_GRADE := $(FLOW_GRADE)
 # chip reads them, so a set that still needs it stops the view.
 HANDOFF_NO_GRADE := env -u CORE_PERIOD_NS
 
-handoff_checks  = $(BUILD)/checks/final_$(1)
+handoff_checks  = $(BUILD)/checks/$(HANDOFF_DESIGN)_$(1)
 handoff_summary = $(call handoff_checks,$(1))/power/summary.csv
 handoff_ir      = $(call handoff_checks,$(1))/ir
 
@@ -298,12 +317,16 @@ $(HANDOFF)/$(TOP)_%.lib: $(HANDOFF)/$(TOP)_%.spef $(HANDOFF_MODEL_SDC) $(HANDOFF
 
 HANDOFF_SPARES := $(HANDOFF)/spares.csv
 HANDOFF_SPARE_SETTINGS = $(CELL_LEFS) $(SPARE_MAX_DISTANCE) $(SPARE_AREA_SHARE) $(SPARE_GATES)
-$(eval $(call handoff_stamp,spares,$(HANDOFF_DEF) scripts/check_spares.py,HANDOFF_SPARE_SETTINGS))
+# The map marks the spares that the change took into use
+HANDOFF_CHANGES := $(if $(filter eco,$(HANDOFF_DESIGN)),flow/eco_changes/bound_used.txt)
+
+$(eval $(call handoff_stamp,spares,$(HANDOFF_DEF) scripts/check_spares.py $(HANDOFF_CHANGES),HANDOFF_SPARE_SETTINGS))
 
 $(HANDOFF_SPARES): $(HANDOFF_STAMP)/spares.sum
 	$(open_handoff)
 	python3 scripts/check_spares.py --def $(HANDOFF_DEF) --lef $(CELL_LEFS) --map $@ \
 	  --max-distance $(SPARE_MAX_DISTANCE) --area-share $(SPARE_AREA_SHARE) --gates $(SPARE_GATES) \
+	  $(if $(HANDOFF_CHANGES),--changes $(HANDOFF_CHANGES)) \
 	  > $(HANDOFF_WORK)/spares.log || { cat $(HANDOFF_WORK)/spares.log; rm -f $@; exit 1; }
 	tail -2 $(HANDOFF_WORK)/spares.log
 
@@ -430,7 +453,7 @@ $(HANDOFF_REPORT): $(HANDOFF_PORT_CSVS) scripts/check_models.py
 HANDOFF_EQ_DIR := $(realpath $(BUILD))/handoff_work/equivalence
 
 HANDOFF_EQUIVALENCE_SETTINGS = $(SLOW_LIBS) $(value prove_equivalence) $(value prove_handoff_equivalence)
-$(eval $(call handoff_stamp,equivalence,$(EQUIVALENCE_JOB) $(RTL),HANDOFF_EQUIVALENCE_SETTINGS))
+$(eval $(call handoff_stamp,equivalence,$(EQUIVALENCE_JOB) $(HANDOFF_RTL),HANDOFF_EQUIVALENCE_SETTINGS))
 
 $(HANDOFF_WORK)/equivalence.log: $(HANDOFF_FUNCTIONAL) $(HANDOFF_STAMP)/equivalence.sum
 	rm -f $@
@@ -490,8 +513,10 @@ $(HANDOFF)/MANIFEST: $(HANDOFF_CHECKS) $(HANDOFF_FILES) $(HANDOFF_STAMP)/commit.
 	  echo "$(HANDOFF) holds the files above, which are no view of this hand-off: remove them"; exit 1; fi
 	{ echo "$(TOP) hand-off views"; \
 	  echo "commit $(strip $(HANDOFF_COMMIT))"; \
+	  echo "layout: $(HANDOFF_RELEASE_$(HANDOFF_DESIGN))"; \
 	  $(foreach g,$(HANDOFF_GRADES),echo "grade $(g) MHz: clk period $(GRADE_PERIOD_$(g)) ns," \
-	    "constraints sdc/$(g)/, figures power_$(g).csv and taps_$(g).csv";) \
+	    "constraints sdc/$(g)/ with the timing models and sdc/$(g)/CORNER/ with the netlist and that corner's SPEF," \
+	    "figures power_$(g).csv and taps_$(g).csv";) \
 	  echo "timing models: one set for every grade, written with the $(HANDOFF_MODEL_GRADE) MHz constraints"; \
 	  echo; \
 	  cd $(HANDOFF) && sha256sum $$(cat $(abspath $(HANDOFF_WORK))/views); } > $@.new

@@ -12,7 +12,9 @@
 # the bounds, or when a logic cell lies farther than the bound from the
 # nearest group's centroid. It prints the count by kind, the area share
 # and the largest distance for each top-level unit, and can write the
-# spare map for the hand-off.
+# spare map for the hand-off. Spares that a metal-only change connects
+# (--changes, the change file) must have every input on a signal net and
+# a loaded output instead, and the map marks them as used.
 
 import argparse
 import math
@@ -67,6 +69,30 @@ def status_of(path):
     return status
 
 
+def read_changes(path):
+    """Spare instances that the change file connects."""
+    found = set()
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        raise SystemExit("check_spares: %s" % error)
+    for number, line in enumerate(lines, 1):
+        words = line.split("#")[0].split()
+        if not words:
+            continue
+        if words[0] not in ("create_net", "disconnect", "connect"):
+            raise SystemExit("check_spares: %s line %d: unknown change '%s'" % (path, number, words[0]))
+        if words[0] == "connect":
+            if len(words) != 3 or "/" not in words[1]:
+                raise SystemExit("check_spares: %s line %d: '%s' is not 'connect PIN NET'" % (path, number, line))
+            instance = words[1].rsplit("/", 1)[0]
+            if NAME.match(instance):
+                found.add(instance)
+    if not found:
+        raise SystemExit("check_spares: %s connects no spare" % path)
+    return found
+
+
 def centre(components, sizes, name):
     cell, place = components[name]
     width, height = sizes[cell]
@@ -87,7 +113,9 @@ def main():
     parser.add_argument("--gates", type=int, nargs=2, required=True,
                         metavar=("MIN", "MAX"), help="spare clock gates")
     parser.add_argument("--map", help="spare map to write (CSV)")
+    parser.add_argument("--changes", help="change file of a metal-only ECO")
     args = parser.parse_args()
+    used = read_changes(args.changes) if args.changes else set()
 
     try:
         directions, _ = read_lef_pins(args.lef)
@@ -122,9 +150,31 @@ def main():
         spares[name] = (group, kind, cell)
     if not groups:
         fail("the layout holds no spare cells")
+    for name in sorted(used - set(spares)):
+        fail("the change connects %s, which is no spare of the layout" % name)
+
+    # Spares in use
+    for name in sorted(used & set(spares)):
+        group, kind, cell = spares[name]
+        for pin, direction in directions[cell].items():
+            if pin in ("VDD", "VSS") or direction not in ("INPUT", "OUTPUT"):
+                continue
+            net = net_of.get((name, pin))
+            if net is None:
+                fail("%s/%s of a used spare is unconnected" % (name, pin))
+                continue
+            others = [(i, p) for i, p in loads[net] if (i, p) != (name, pin)]
+            if direction == "OUTPUT":
+                if not others:
+                    fail("%s/%s of a used spare drives no load" % (name, pin))
+            elif any(i in spares and spares[i][1] == TIE[0] for i, _ in others):
+                fail("%s/%s of a used spare is still on tie net %s" % (name, pin, net))
+            print("used %s/%s on %s" % (name, pin, net))
 
     # Connections
     for name, (group, kind, cell) in spares.items():
+        if name in used:
+            continue
         for pin, direction in directions[cell].items():
             if pin in ("VDD", "VSS"):
                 continue
@@ -202,12 +252,14 @@ def main():
     for unit, (distance, _) in sorted(by_unit.items()):
         print("%-28s %12.1f" % (unit, distance))
     print("largest distance %.1f um (%s), bound %.1f um" % (worst[0], worst[1], args.max_distance))
+    print("spares in use: %d of %d" % (len(used & set(spares)), len(spares)))
     if args.map:
         with open(args.map, "w") as handle:
-            handle.write("group,instance,kind,cell,x_um,y_um,orientation\n")
+            handle.write("group,instance,kind,cell,x_um,y_um,orientation,use\n")
             for name, (group, kind, cell) in sorted(spares.items(), key=lambda item: (item[1][0], item[0])):
                 x, y, orient = components[name][1]
-                handle.write("%d,%s,%s,%s,%.3f,%.3f,%s\n" % (group, name, kind, cell, x, y, orient))
+                use = "used" if name in used else "free"
+                handle.write("%d,%s,%s,%s,%.3f,%.3f,%s,%s\n" % (group, name, kind, cell, x, y, orient, use))
         print("spare map: %s, %d cells" % (args.map, len(spares)))
     if failures:
         print("check_spares: FAIL (%d)" % len(failures))

@@ -3,7 +3,7 @@
 # ==========================================================================
 
 include = ["signoff/uhuru_sme_120.limits.toml", "signoff/uhuru_sme.block.toml"]
-design  = "design_120.json"
+design  = "design_eco_120.json"
 name    = "uhuru_sme_120-eco"
 
 # The flow variant is a setting, so that a variant made from a copy of the
@@ -15,10 +15,11 @@ variant = "spare_eco"
 #  Built files
 # --------------------------------------------------------------------------
 
-# The change keeps the function, so the netlist is compared with the
-# release's synthesis.
+# Release 2.1 changes the function, so the design file names the patched
+# copy of the sources that make writes into the build folder, and the
+# layout is compared with the synthesis of the patched RTL.
 [files]
-synth = "build/flow/synth/uhuru_sme.v"
+synth = "build/eco/synth/uhuru_sme.v"
 def   = "build/flow/results/ihp-sg13g2/uhuru_sme/$variant/6_final.def"
 gds   = "build/flow/results/ihp-sg13g2/uhuru_sme/$variant/6_final.gds"
 
