@@ -5,9 +5,11 @@
 """Writes, or checks, the design files of the metal-only change.
 
 Each grade's design file is copied with its RTL, testbench, cases and model
-taken from the patched copy of the sources in the build folder, and with
-the directed cases of the change added to the testbench runs. --check fails
-when a committed file differs from what this script writes.
+taken from the patched copy of the sources in the build folder. The
+testbench opens its cases from tests/cases under the folder that it runs
+in, which sign-off sets to the project's root, so every run is given the
+patched cases by +cases. --check fails when a committed file differs from
+what this script writes.
 """
 
 import argparse
@@ -21,8 +23,7 @@ GRADES = {
     "design_120.json": "design_eco_120.json",
 }
 
-# Testbench runs of the change's directed cases
-CHANGE_RUNS = []
+CASES = "+cases=" + SOURCE + "tests/cases"
 
 
 def patched(path):
@@ -35,10 +36,10 @@ def eco_design(design):
     bench = result["bench"]
     bench["files"] = [patched(path) for path in design["bench"]["files"]]
     bench["data"] = [patched(path) for path in design["bench"]["data"]]
-    for run in CHANGE_RUNS:
-        if run in bench["plusargs"]:
-            raise ValueError(f"run '{run}' is already in the bench's list")
-        bench["plusargs"].append(run)
+    for run in bench["plusargs"]:
+        if "+cases=" in run:
+            raise ValueError(f"run '{run}' already names its cases")
+    bench["plusargs"] = [run + " " + CASES for run in bench["plusargs"]]
     result["model"] = patched(design["model"])
     return result
 
