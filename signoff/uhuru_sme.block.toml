@@ -5,7 +5,8 @@
 # The 103 MHz and 120 MHz configurations (uhuru_sme.toml, uhuru_sme_120.toml)
 # judge one layout, and the metal-only ECO's configurations its changed
 # copy. They include this file beside their own limits, and set their
-# files and their modes, whose constraints take the grade's period.
+# files, their modes, whose constraints take the grade's period, and their
+# power workload, which names a run of their design file.
 
 # --------------------------------------------------------------------------
 #  Decks
@@ -31,16 +32,6 @@ model = ["tb/sram_macro_model.sv", "tb/RM_IHPSG13_1P_1024x64_c2_bm_bist.sv"]
 [[macro]]
 name  = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 model = ["tb/sram_macro_model.sv", "tb/RM_IHPSG13_1P_256x48_c2_bm_bist.sv"]
-
-# --------------------------------------------------------------------------
-#  Power workload
-# --------------------------------------------------------------------------
-
-[power]
-workload = "test=workload"
-mode     = "func"
-from_ns  = "full_load_start_ns"
-to_ns    = "full_load_end_ns"
 
 # --------------------------------------------------------------------------
 #  Clock-domain crossings

@@ -15,6 +15,16 @@ def   = "build/flow/final/uhuru_sme.def"
 gds   = "build/flow/final/uhuru_sme.gds"
 
 # --------------------------------------------------------------------------
+#  Power workload
+# --------------------------------------------------------------------------
+
+[power]
+workload = "test=workload"
+mode     = "func"
+from_ns  = "full_load_start_ns"
+to_ns    = "full_load_end_ns"
+
+# --------------------------------------------------------------------------
 #  Modes
 # --------------------------------------------------------------------------
 

@@ -9,10 +9,15 @@ design   = "design.json"
 name     = "uhuru_sme-decks"
 patience = 12
 
+# The layout is a setting, so that the changed layout of a metal-only ECO
+# is read with -D layout=build/eco/final.
+[vars]
+layout = "build/flow/final"
+
 [files]
 synth = "build/flow/synth/uhuru_sme.v"
-def   = "build/flow/final/uhuru_sme.def"
-gds   = "build/flow/final/uhuru_sme.gds"
+def   = "$layout/uhuru_sme.def"
+gds   = "$layout/uhuru_sme.gds"
 
 # The kit's density rules run on the filled GDS. TopMetal2 is left to the
 # chip, so its global minimum is listed in signoff/pending.

@@ -24,6 +24,18 @@ def   = "build/flow/results/ihp-sg13g2/uhuru_sme/$variant/6_final.def"
 gds   = "build/flow/results/ihp-sg13g2/uhuru_sme/$variant/6_final.gds"
 
 # --------------------------------------------------------------------------
+#  Power workload
+# --------------------------------------------------------------------------
+
+# The design file gives every run the patched cases, which is part of the
+# run's name
+[power]
+workload = "test=workload,cases=cases"
+mode     = "func"
+from_ns  = "full_load_start_ns"
+to_ns    = "full_load_end_ns"
+
+# --------------------------------------------------------------------------
 #  Modes
 # --------------------------------------------------------------------------
 
