@@ -264,6 +264,8 @@ Bits     Field            Meaning
 23:16    RESULTS          result beats in this packet
 15:8     MALFORMED        malformed packets since the previous trailer,
                           saturating at 255
+7        BOUND_USED       BOUND_ENABLE as the search took it at its start
+                          (release 2.1 on)
 6        START_DROPPED    a START arrived during this search and was dropped
 5        REFUSED_POSES    start refused, the pose table does not fit
 4        REFUSED_MODEL    start refused, MODEL_VALID clear
@@ -273,8 +275,31 @@ Bits     Field            Meaning
 0        DONE             the search ran to its end
 =======  ===============  ===================================================
 
-Bits 62:40 and 7 are 0. A refused start gives a lone trailer with its refusal
+Bits 62:40 are 0. A refused start gives a lone trailer with its refusal
 bits, and may set several of them.
+
+BOUND_USED tells a host that queues its commands in the stream which bound
+setting a search ran with, because the bound changes a search's time and
+power but never its results. Release 2.0 and earlier always give 0 in bit
+7. From release 2.1 on, bit 7 depends on the kind of trailer as follows.
+
+=========================================  ===========  ======================
+Trailer                                    Release 2.0  Release 2.1
+=========================================  ===========  ======================
+DONE, the search ran to its end            0            BOUND_ENABLE at start
+ABORTED, during the start check or the     0            BOUND_ENABLE at start
+run
+DONE or ABORTED with START_DROPPED         0            BOUND_ENABLE at start
+refused start (REFUSED_ROI, REFUSED_MODEL  0            0
+or REFUSED_POSES)
+RESET, the first beat after ``rst_n``      0            0
+=========================================  ===========  ======================
+
+The value is the one that the search took at its start (section 5.1), so a
+SEARCH_CONTROL write during the search, or in the register write packet that
+directly follows the START's packet, does not change it and is shown in the
+next search's trailer. A trailer held by a low ``m_axis_tready`` keeps its
+bit 7 like every other bit.
 
 5 Search
 ========
@@ -377,7 +402,12 @@ ROI or model packet during a      held at its header until the search ends
 search
 ABORT behind a held packet        waits with the packet, takes effect after
                                   the search has ended (so it is ignored)
-register write during a search    taken, used by the next search
+register write during a search    taken, used by the next search, whose
+                                  trailer shows a SEARCH_CONTROL write in
+                                  BOUND_USED (release 2.1 on)
+SEARCH_CONTROL write in the       taken in the cycle in which the search
+packet that follows a START       takes its values, used by the next search
+                                  and not by the one that starts
 BIST request during a packet      BIST waits for the packet's ``tlast``, then
                                   the input stream is held
 BIST request during a search      BIST waits for the search to end
