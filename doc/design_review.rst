@@ -222,3 +222,90 @@ The findings, their fixes and the tests that cover them are listed below.
      - The START is dropped and sets START_DROPPED in the running search's
        trailer, with no trailer of its own.
      - bound, directed case ``start_drop`` (passes, run r02)
+
+3 Review of the Release 2.1 Change
+==================================
+
+The plan of release 2.1, trailer bit 7 as BOUND_USED made on the spares
+in metal alone (Uhuru-SME Specification, section 13), was reviewed once in
+the same way, before the change was routed. The cases below were worked
+through the patched RTL and through the spare cells' logic on the release
+2.0 netlist. None showed a fault of the plan, and each has a test of the
+patched testbench, which passes on the patched RTL and on the changed
+netlist at both grades (run r18).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Case
+     - Severity
+     - Outcome
+     - Covered by
+   * - E1
+     - Each kind of trailer: DONE, ABORTED in the start check and in the
+       run, either with START_DROPPED, a refused start sent at once and one
+       that waits for a result credit, and RESET.
+     - high
+     - Bit 7 is the snapshot's BOUND_ENABLE where DONE or ABORTED is set
+       and 0 otherwise. A refused start sent at once is decided with the
+       sequencer idle, where both status bits are 0, and the RESET trailer
+       is a constant of the result stream.
+     - bound, directed cases ``bound_done``, ``bound_abort``,
+       ``bound_drop``, ``bound_refused`` and ``bound_reset``, and a rule on
+       every trailer that bit 7 stands only beside DONE or ABORTED
+   * - E2
+     - A search ABORTED in its start check never reaches the level state,
+       where the sequencer loads its own copy of the bound setting, so that
+       copy still holds the previous search's value.
+     - high
+     - The change takes the setting from the snapshot taken at the START
+       (settings[157]), not from the level copy.
+     - bound, directed case ``bound_abort`` (aborts in the check walk with
+       the previous search's setting different)
+   * - E3
+     - A trailer held at the port by a low ``m_axis_tready`` while the next
+       search starts with another setting, or while refused starts queue
+       behind it.
+     - medium
+     - Bit 7 is written into the result register with the trailer, so the
+       next snapshot cannot reach a trailer already in the FIFO or at the
+       port.
+     - bound, a trailer with bit 7 set held while a search with the bound
+       off runs and eight refused starts queue
+   * - E4
+     - ABORT and ``rst_n`` around the trailer: an ABORT from the START's
+       own write to after the trailer, and ``rst_n`` while the trailer
+       waits or leaves.
+     - medium
+     - An ABORT after the search's end is ignored and the trailer stays
+       DONE. ``rst_n`` empties the FIFO and the next beat is the RESET
+       trailer with bit 7 at 0. The snapshot has no reset, but no trailer
+       with DONE or ABORTED follows a reset without a new START.
+     - bound, ABORT swept over 102 cycles after the START and ``rst_n``
+       swept across the trailer
+   * - E5
+     - A SEARCH_CONTROL write in the packet that directly follows the
+       START's packet reaches the register in the cycle in which the
+       search takes its snapshot.
+     - medium
+     - The snapshot takes the register's value before the write, so the
+       write is the next search's. Uhuru-SME Interface, section 6, states
+       it.
+     - bound, directed case ``bound_at_start``, in both directions
+   * - E6
+     - A SEARCH_CONTROL write queued in the stream while a search runs,
+       also behind a model packet held at its header.
+     - medium
+     - The running search's trailer keeps its start value, and the write
+       shows in the next search's trailer.
+     - bound, directed case ``bound_queued``
+   * - E7
+     - After ``rst_n`` the snapshot register is unknown in a four-state
+       netlist run until the first START.
+     - low
+     - The select of the spare MUX2 is low while the sequencer is idle, so
+       the result register takes the retire path and no unknown reaches
+       ``m_axis_tdata``.
+     - check-xprop and the power runs on the changed netlist (run r18)
