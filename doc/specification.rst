@@ -483,8 +483,13 @@ Total                          2.71      2.85 with a 5% late derate
 The margin to 3.0 ns is thin, so the tree is built and measured at the first
 placement. The model SRAMs' clocks are advanced, by up to 0.7 ns, because
 their read is the longest path (section 9.1), and the result stream's
-gate is clocked up to 0.15 ns late (section 12.3). The budget holds for
-both grades, since the tree does not depend on the period.
+gate is clocked up to 0.15 ns late (section 12.3). One tree serves both
+grades, but the tree builder times the data paths, so the tree that it
+builds depends on the period that it is given and on the placement. On the
+release 2.0 layout, placed and built at 8.333 ns, it kept its 160 um buffer
+distance, which it had dropped on release 1.2's, and the latest sink came
+0.46 ns later (2.895 against 2.437 ns, run r18). The next all-layer release
+sets the distance to 450 um (run r18).
 
 6.5 Timing Exceptions
 ---------------------
@@ -997,8 +1002,22 @@ Macro      uW/MHz  mW at 103 MHz  Busy banks  mW
 Total                                         99.6
 =========  ======  =============  ==========  =====
 
-With about 46 mW of standard cells (planned), full load is about 146 mW, or 122 mA a
-rail at 1.2 V (estimate). Standard-cell power at idle must stay within 15% of
+With about 46 mW of standard cells (planned), full load is about 146 mW, or
+122 mA a rail at 1.2 V. SRAM and switching power rise with the clock, so
+the estimate is given for each speed grade (section 12) below. Both rows
+are estimates from the datasheets and the planned cell power. The
+measured cell power of the release (run r17) with the SRAMs at their
+datasheet figures gives the last column.
+
+=====  =========  =============  ==========  ===========  ==================
+Grade  SRAMs      Cells,         Full load,  Rail         With measured
+       (estimate) planned        estimate    current      cells (run r17)
+=====  =========  =============  ==========  ===========  ==================
+103    99.6 mW    46 mW          146 mW      122 mA       129.8 mW
+120    116.1 mW   54 mW          170 mW      141 mA       151.3 mW
+=====  =========  =============  ==========  ===========  ==================
+
+Standard-cell power at idle must stay within 15% of
 the standard-cell power at full load, and during ROI load (one beat every
 cycle, engines waiting) within 35%. Idle therefore leaves only the root, the
 unit gates' inputs and leakage.
@@ -1063,6 +1082,14 @@ bist_faults   two runs with a stuck data bit in SRAM models of chosen banks,
               each group's BIST setting exactly the expected FAIL bits
 ============  ===================================================================
 
+In release 2.1 (section 13) the bound run also plays the directed cases of
+the trailer's bit 7 (``bound_done``, ``bound_abort``, ``bound_drop``,
+``bound_at_start``, ``bound_queued``, ``bound_refused`` and
+``bound_reset``), a trailer held at the port, an ABORT swept from the
+START to past the trailer and ``rst_n`` swept across it, and every trailer
+is held to the rule that bit 7 stands only beside DONE or ABORTED. The
+design check of sign-off allows twelve runs, so these run inside bound.
+
 The directed case ``load_interrupt`` breaks a load with a BIST start, with
 ``rst_n``, with a malformed packet and with a ROI_SIZE write, then commits and
 checks that the store stays invalid. It also sends a START while a second load
@@ -1079,14 +1106,17 @@ the power grid, static IR drop, DRC and LVS. The limits are those of this
 specification and are kept in the sign-off configuration of each speed
 grade (section 12.1). The metal-only ECO stage has a configuration of its
 own at each grade, which adds a frozen table against the released layout
-and goals of no cell added, removed, resized or moved.
+and goals of no cell added, removed, resized or moved, and which judges
+release 2.1 with the design files of its patched sources (section 13).
 
 10.4 Project Scripts
 --------------------
 
 The checks below are not made by the sign-off command and are the project's
 own scripts, each a make target. Each was seen to fail on a broken input.
-The checks of the final design run at one speed grade at a time
+They read the layout of release 2.1 (section 13) and the patched
+testbench, or release 2.0's layout and this checkout's sources with
+``CHECK_DESIGN=final``. The checks of the final design run at one speed grade at a time
 (``make check-own GRADE=103`` or ``GRADE=120``, both with ``make
 check-grades``), timing with the grade's constraints and simulating at its
 clock period, and each fails on a result of another period.
@@ -1110,17 +1140,32 @@ check-ir       IR and taps            drop at 1.25 times full load and the
 check-outline  outline                outline ratio and utilization
 check-spares   spare cells            count by kind, each group's mix, ties and
                                       open outputs, area share and the largest
-                                      distance to a group, against section 8.6
+                                      distance to a group, against section 8.6,
+                                      and for the spares that a change file
+                                      takes into use, every input on a signal
+                                      net and a loaded output
 check-fill-    timing with fill       worst setup at the slow corner and hold
 timing                                at the fast corner of every mode with the
                                       layout tool's extraction, which counts
                                       the fill, against 0.2 and 0.03 ns
-spare-eco      metal-only change      the change rules, and the changed GDS's
+spare-eco      metal-only change      the change rules, the changed GDS's
                                       Activ fill, which the database lacks,
-                                      equal to the released GDS's (Uhuru-SME
-                                      Integration Notes, section 7.3). The
-                                      rest of the change is judged by sign-off
+                                      equal to the released GDS's, the
+                                      changed netlist equal to the patched
+                                      RTL and every mode's slack with fill at
+                                      both grades (Uhuru-SME Integration
+                                      Notes, section 7.3). The rest of the
+                                      change is judged by sign-off
                                       (``make spare-eco-signoff``)
+base-release-  release 2.0 layout     the main flow's GDS equal byte for byte
+check                                 to release 2.0's
+eco-bench-2-0  release 2.0 bench      the locked testbench and cases on the
+                                      changed netlist, which must fail on
+                                      trailer bit 7 in some run and give a
+                                      verdict in every run
+eco-files-     ECO design files       design_eco.json and design_eco_120.json
+check                                 as scripts/eco_design.py writes them,
+                                      run in CI
 grade-files-   grade files            the 120 MHz limits and design file equal
 check                                 to the 103 MHz ones but for the period of
                                       clk and the crossing bound, run in CI
@@ -1139,7 +1184,9 @@ remaining work is in the layout. The outline is fixed with it at a core of
 a report, a review or a failing test, written in its commit.
 
 The RTL stays frozen at that commit for the 120 MHz grade (section 12),
-which closed on the layout alone (run r17).
+which closed on the layout alone (run r17). The change of release 2.1
+(section 13) is a patch that make applies to a copy, so rtl/ in the
+checkout stays that of release 2.0.
 
 12 Speed Grades
 ===============
@@ -1221,3 +1268,78 @@ the ECO stage (section 8.5), since the fill takes up to about 0.1 ns of
 the worst paths and sign-off's extraction leaves the fill out. The own
 check of the timing with fill (``make check-own GRADE=120``) holds the
 filled layout to the margins of section 12.2 in every mode.
+
+13 Release 2.1
+==============
+
+13.1 Change
+-----------
+
+Release 2.1 sets trailer bit 7, which is 0 in release 2.0, to BOUND_USED:
+the BOUND_ENABLE that a search took at its start, on a trailer with DONE
+or ABORTED, and 0 on a refused start's trailer and on the RESET trailer
+(Uhuru-SME Interface, section 4.3). A host that queues SEARCH_CONTROL
+writes in the stream can then tell which setting each logged search ran
+with. The bound changes a search's time and power, never its results.
+
+13.2 Procedure
+--------------
+
+The base layers of release 2.0 are fixed, so the change is made on the
+spare cells in metal alone. The RTL, model, testbench, cases and flow
+scripts of release 2.0 stay as they are, and make still rebuilds the
+release 2.0 layout with a GDS equal byte for byte to the release's
+(eco/release_2_0.sha256). The change to the RTL (eco/rtl.patch) and to the
+model, testbench and directed cases (eco/bench.patch) is applied by make
+to a copy in the build folder, where the model writes the cases again.
+The patched RTL is synthesized on its own, so that sign-off compares the
+changed layout with it.
+
+The change itself is a list of edits (flow/eco_changes/bound_used.txt)
+that the ECO stage applies to the release 2.0 database (Uhuru-SME
+Integration Notes, section 7.3). It reconnects spares, adds, removes,
+resizes and moves no cell, routes the touched nets again and fills and
+streams the layout as the release. Each grade has its own sign-off
+configuration of the change, with the grade's limits, a design file that
+names the patched copy, and a frozen table against the release 2.0
+database.
+
+=======  ==============================  ===================  ==================
+Grade    Configuration                   Design file          Limits
+=======  ==============================  ===================  ==================
+103 MHz  signoff/uhuru_sme_eco.toml      design_eco.json      as section 12.1
+120 MHz  signoff/uhuru_sme_eco_120.toml  design_eco_120.json  as section 12.1
+=======  ==============================  ===================  ==================
+
+The design files are written from each grade's design file by
+scripts/eco_design.py, and ``make eco-files-check`` fails on any other
+difference. The targets are those of sections 9 and 12.2.
+
+13.3 Logic
+----------
+
+In release 2.0 the candidate tracker's result register bit 7
+(``result_data[7]``) takes bit 7 of the retired result beat and 0 on a
+trailer, through one AND2 of the retire condition. The change puts a MUX2
+in front of that register, which selects the snapshot register
+``settings[157]`` (BOUND_ENABLE, taken at the START) on a trailer of a
+search that ran, and the AND2's output otherwise. The select is built from
+two nets of the trailer status: ``_11411_`` (search not idle and no beat
+retiring) and ``_11412_`` (neither aborted nor refused). The table lists
+the spares used.
+
+===================  ======  ================================================
+Spare                Group   Function
+===================  ======  ================================================
+spare_g15_nor2_0     15      refused: not (_11412_ or aborted)
+spare_g15_buf_0      15      repeats settings[157] toward group 16
+spare_g16_inv_0      16      idle or retiring: not _11411_
+spare_g16_nor2_0     16      select: _11411_ and not refused
+spare_g16_mux2_0     16      result_data[7] input: the setting on select
+===================  ======  ================================================
+
+The level copy of BOUND_ENABLE in the sequencer is not used, because a
+search aborted in its start check never loads it (Uhuru-SME Design Review,
+finding E2). The snapshot register has no reset, but the select is low
+while the sequencer is idle, so an unknown snapshot never reaches the
+result stream.
