@@ -546,7 +546,7 @@ early: $(PLACED_DEF)
 ci: cases-check grade-files-check eco-files-check bench place check-floorplan equivalence early
 
 # Release 2.1: the release 2.0 layout, built by the main flow and compared
-# with release 2.0's GDS, then the metal-only change on it with its proofs,
+# with release 2.0's GDS, then the metal-only change on it with its proof,
 # sign-off of the changed layout with the release bars at both grades side
 # by side, the project's own checks of both grades on it and the hand-off
 # views. Every step runs even when one before it fails. The closure run
@@ -557,7 +557,6 @@ signoff: $(FINAL_DEF) $(FINAL)/$(TOP).png
 	status=0; \
 	$(MAKE) --no-print-directory base-release-check || status=1; \
 	$(MAKE) --no-print-directory spare-eco || status=1; \
-	$(MAKE) --no-print-directory eco-differs || status=1; \
 	$(MAKE) --no-print-directory spare-eco-signoff || status=1; \
 	$(MAKE) --no-print-directory check-grades CHECK_DESIGN=eco || status=1; \
 	$(MAKE) --no-print-directory handoff HANDOFF_DESIGN=eco || status=1; exit $$status

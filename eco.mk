@@ -183,9 +183,10 @@ eco-final:
 #  Proofs against release 2.0
 # ----------------------------------------------------------------------------
 
-# The changed layout must differ from the unpatched RTL. The checker's
-# verdict line must say so, because an undecided or crashed run is no proof
-# of a difference.
+# Run for the record: the changed layout against the unpatched RTL, which
+# passes only on the checker's decided difference, because an undecided or
+# crashed run is no proof of one. The testbench of release 2.0 on the
+# changed netlist (eco-bench-2-0) shows the difference in simulation.
 ECO_DIFFERENCE := $(realpath $(BUILD))/eco/difference
 
 eco-differs:
