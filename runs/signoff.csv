@@ -34,11 +34,11 @@ uhuru_sme-eco,exceptions,16
 uhuru_sme-eco,hold_slack_ns,0.088877
 uhuru_sme-eco,max_delays_ns,9.708
 uhuru_sme-eco,period_ns,9.708
-uhuru_sme-eco,power_mw,81.9024
+uhuru_sme-eco,power_mw,81.9033
 uhuru_sme-eco,setup_slack_ns,1.84658
-uhuru_sme-eco,synth_cells,34808
+uhuru_sme-eco,synth_cells,34975
 uhuru_sme-eco,timed_endpoints,47931
-uhuru_sme-eco,wire_length_um,4.4464e+06
+uhuru_sme-eco,wire_length_um,4.44793e+06
 uhuru_sme_120,bench_full_load_end_ns,345974
 uhuru_sme_120,bench_full_load_start_ns,140724
 uhuru_sme_120,bench_idle_end_ns,17356.6
@@ -74,8 +74,8 @@ uhuru_sme_120-eco,exceptions,16
 uhuru_sme_120-eco,hold_slack_ns,0.088877
 uhuru_sme_120-eco,max_delays_ns,8.333
 uhuru_sme_120-eco,period_ns,8.333
-uhuru_sme_120-eco,power_mw,95.3927
+uhuru_sme_120-eco,power_mw,95.3938
 uhuru_sme_120-eco,setup_slack_ns,0.47158
-uhuru_sme_120-eco,synth_cells,34808
+uhuru_sme_120-eco,synth_cells,34975
 uhuru_sme_120-eco,timed_endpoints,47931
-uhuru_sme_120-eco,wire_length_um,4.4464e+06
+uhuru_sme_120-eco,wire_length_um,4.44793e+06
