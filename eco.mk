@@ -2,8 +2,8 @@
 #  eco.mk   metal-only change on spare cells, streamed and proven
 # ============================================================================
 
-.PHONY: eco-source eco-synth spare-eco eco-differs eco-bench-2-0 spare-eco-signoff \
-        eco-final base-release-check
+.PHONY: eco-source eco-synth spare-eco eco-differs eco-bench-2-0 eco-bench-unpatched \
+        spare-eco-signoff eco-final base-release-check
 
 ECO_VARIANT       := spare_eco
 ECO_RESULTS       := $(dir $(RESULTS))$(ECO_VARIANT)
@@ -222,27 +222,44 @@ spare-eco-signoff:
 	exit $$status
 
 # ----------------------------------------------------------------------------
-#  Release 2.0 testbench on the changed netlist
+#  Testbenches across the releases
 # ----------------------------------------------------------------------------
 
-# Run once for the record: the locked testbench and cases of release 2.0 on
-# the changed layout's netlist at the flow grade's clock. Searches that run
-# with BOUND_ENABLE set must fail on trailer bit 7. The target fails when a
-# run ends with no verdict of the testbench, or when no run fails.
+# Runs for the record, each of which must show the change: a testbench of
+# one release on the design of the other, where searches that run with
+# BOUND_ENABLE set fail on trailer bit 7. The target fails when a run ends
+# with no verdict of the testbench, or when no run fails.
+# $(1) name, $(2) folder, $(3) files list of the testbench, $(4) design
+# files, $(5) cases, $(6) tests
+define cross_bench
+	$(foreach test,$(6),$(call netlist_simulation,uhuru_sme_tb,$(3),$(4),$(2)/$(test),+test=$(test) +seed=1 \
+	  +cases=$(abspath $(5)) +period_ns=$(GRADE_PERIOD_$(FLOW_GRADE)))$(newline))
+	@failed=0; missing=0; \
+	for test in $(6); do \
+	  log=$(2)/$$test/simulation.log; \
+	  if grep -q '^BENCH PASS' $$log; then echo "$$test: BENCH PASS"; \
+	  elif grep -q '^BENCH FAIL' $$log; then failed=$$((failed + 1)); echo "$$test: $$(grep -m1 '^BENCH FAIL' $$log)"; \
+	  else missing=$$((missing + 1)); echo "$$test: no verdict in $$log"; tail -3 $$log; fi; \
+	done; \
+	echo "$(1): $$failed of $(words $(6)) runs fail"; \
+	[ $$missing -eq 0 ] && [ $$failed -gt 0 ]
+endef
+
+# The locked testbench and cases of release 2.0 on the changed layout's
+# netlist, at the flow grade's clock
 ECO_BENCH_2_0       := $(ECO_BUILD)/bench_2_0
 ECO_BENCH_2_0_TESTS ?= workload idle roi_load bound refine backpressure reset_core errors
 
 eco-bench-2-0:
 	$(call require,$(ECO_FINAL)/$(TOP).v)
-	$(foreach test,$(ECO_BENCH_2_0_TESTS),$(call netlist_simulation,uhuru_sme_tb,tests/netlist/power.f,$(ECO_FINAL)/$(TOP).v \
-	  $(CELL_MODELS) $(KIT_SRAM_MODELS),$(ECO_BENCH_2_0)/$(test),+test=$(test) +seed=1 +cases=$(abspath tests/cases) \
-	  +period_ns=$(GRADE_PERIOD_$(FLOW_GRADE)))$(newline))
-	@failed=0; missing=0; \
-	for test in $(ECO_BENCH_2_0_TESTS); do \
-	  log=$(ECO_BENCH_2_0)/$$test/simulation.log; \
-	  if grep -q '^BENCH PASS' $$log; then echo "$$test: BENCH PASS"; \
-	  elif grep -q '^BENCH FAIL' $$log; then failed=$$((failed + 1)); echo "$$test: $$(grep -m1 '^BENCH FAIL' $$log)"; \
-	  else missing=$$((missing + 1)); echo "$$test: no verdict in $$log"; tail -3 $$log; fi; \
-	done; \
-	echo "release 2.0 testbench on the changed netlist: $$failed of $(words $(ECO_BENCH_2_0_TESTS)) runs fail"; \
-	[ $$missing -eq 0 ] && [ $$failed -gt 0 ]
+	$(call cross_bench,release 2.0 testbench on the changed netlist,$(ECO_BENCH_2_0),tests/netlist/power.f,\
+	  $(ECO_FINAL)/$(TOP).v $(CELL_MODELS) $(KIT_SRAM_MODELS),tests/cases,$(ECO_BENCH_2_0_TESTS))
+
+# The patched testbench and cases on release 2.0's RTL, with the
+# testbench's SRAM models and the kit's cell models for the clock gates
+ECO_BENCH_UNPATCHED       := $(ECO_BUILD)/bench_unpatched
+ECO_BENCH_UNPATCHED_TESTS ?= workload bound errors
+
+eco-bench-unpatched: $(ECO_BUILD)/source.done
+	$(call cross_bench,release 2.1 testbench on release 2.0's RTL,$(ECO_BENCH_UNPATCHED),$(ECO_SOURCE)/tests/netlist/power.f,\
+	  $(RTL) $(CELL_MODELS) tb/sram_macro_model.sv $(foreach m,$(SRAMS),tb/$(m).sv),$(ECO_SOURCE)/tests/cases,$(ECO_BENCH_UNPATCHED_TESTS))
