@@ -37,7 +37,7 @@ set_reset_inputs {rst_n trst_n}
 read_rtl -top $top -ignore_assertions {*}$sources
 link_design $top
 
-# The constraints source the port-budget helper of sign-off.
+# The constraints source the port-budget procedure of sign-off.
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
 # ----------------------------------------------------------------------------
