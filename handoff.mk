@@ -164,7 +164,7 @@ $(HANDOFF_NETLIST) $(HANDOFF_FUNCTIONAL) &: $(HANDOFF_STAMP)/netlist.sum
 
 # Each grade gets the constraints of every mode unchanged, but for a
 # grade.sdc that sets the grade's period and a ports.sdc in which the
-# sign-off helper's port budgets are written out. The models are written
+# sign-off procedure's port budgets are written out. The models are written
 # from a copy of the model grade's set without driving cells.
 HANDOFF_MODEL_SDC := $(HANDOFF_WORK)/sdc/$(notdir $(FLOW_SDC))
 HANDOFF_PORT_SDC  := $(filter %/ports.sdc,$(SDC_FILES))
@@ -174,13 +174,13 @@ ifeq ($(HANDOFF_PORT_SDC),)
 $(error handoff.mk: the constraints hold no ports.sdc with the port budgets)
 endif
 
-# The helper picks the register nearest the mean clock arrival of the
+# The procedure picks the register nearest the mean clock arrival of the
 # corners that the session has loaded, and the nearest one differs from
 # corner to corner. Each corner therefore has a set of its own, in a
 # folder of the grade, with its register as the budgets' reference pin.
 # That set is for a reading of the netlist with the corner's SPEF. The
 # grade's own set counts the budgets from the ideal clock edges, as the
-# helper does where it sees no register. It goes with the timing models,
+# procedure does where it sees no register. It goes with the timing models,
 # whose arcs hold the clock tree.
 HANDOFF_CORNER_SDCS := $(foreach g,$(HANDOFF_GRADES),$(foreach c,$(HANDOFF_CORNERS),\
                          $(addprefix $(HANDOFF)/sdc/$(g)/$(c)/,$(HANDOFF_SDC_NAMES))))
@@ -257,12 +257,12 @@ $(HANDOFF_MODEL_SDC) $(HANDOFF_SDCS) &: $(HANDOFF_ARRIVALS) $(HANDOFF_STAMP)/con
 #  Constraints against the flow's
 # ----------------------------------------------------------------------------
 
-# No set may source a file outside its folder, nor name the sign-off helper
+# No set may source a file outside its folder, nor name the sign-off procedure
 $(HANDOFF_WORK)/sdc_sources.log: $(HANDOFF_SDCS) scripts/check_sdc_sources.py
 	$(call handoff_check,$@,python3 scripts/check_sdc_sources.py $(HANDOFF_SDCS))
 
 # The routed block is timed flat at each grade and corner, once with the
-# flow's constraints and the helper and once with the corner's hand-off
+# flow's constraints and the procedure and once with the corner's hand-off
 # set, which is read without CORE_PERIOD_NS
 HANDOFF_SLACK_SETTINGS = $(HANDOFF_VIEW_SETTINGS) $(foreach c,$(HANDOFF_CORNERS),$(LIBS_$(c))) $(HANDOFF_NO_GRADE)
 $(eval $(call handoff_stamp,slack,$(HANDOFF_DEF) $(SDC_FILES) scripts/port_timing.tcl flow/annotation.tcl,HANDOFF_SLACK_SETTINGS))

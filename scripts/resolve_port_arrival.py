@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ============================================================================
-#  resolve_port_arrival.py   port budgets with the helper's result written out
+#  resolve_port_arrival.py   port budgets with sign-off's result written out
 # ============================================================================
 
 import argparse
@@ -8,7 +8,7 @@ import csv
 import re
 import sys
 
-HELPER = re.compile(r"/opt/signoff|\bat_mean_arrival\b|\bmean_clock_arrival\b|sdc\.tcl")
+PROCEDURE = re.compile(r"/opt/signoff|\bat_mean_arrival\b|\bmean_clock_arrival\b|sdc\.tcl")
 SOURCE = re.compile(r"^\s*source\s+/opt/signoff/sdc\.tcl\s*$")
 ARRIVAL = re.compile(r"^(\s*)set\s+(\w+)\s+\[at_mean_arrival\s+(\w+)\]\s*$")
 DELAY = re.compile(r"^(\s*)(set_input_delay|set_output_delay)(\s+)\{\*\}\$(\w+)\s+(-(?:max|min)\s.*)$")
@@ -59,7 +59,7 @@ def resolve(lines, arrival, corner):
                 raise ValueError("line %d: $%s is not set from at_mean_arrival above" % (number, name))
             text.append("%s%s%s%s %s" % (indent, command, space, resolved[name], rest))
             continue
-        if HELPER.search(line) or any(re.search(r"\$%s\b(?!_pin)" % re.escape(name), line) for name in resolved):
+        if PROCEDURE.search(line) or any(re.search(r"\$%s\b(?!_pin)" % re.escape(name), line) for name in resolved):
             raise ValueError("line %d: cannot resolve '%s'" % (number, line.strip()))
         text.append(line)
     if not resolved:
