@@ -547,11 +547,10 @@ ci: cases-check grade-files-check eco-files-check bench place check-floorplan eq
 
 # Release 2.1: the release 2.0 layout, built by the main flow and compared
 # with release 2.0's GDS, then the metal-only change on it with its proof,
-# sign-off of the changed layout with the release bars at both grades side
-# by side, the project's own checks of both grades on it and the hand-off
+# sign-off of the changed layout with the release bars at each grade in
+# turn, the project's own checks of both grades on it and the hand-off
 # views. Every step runs even when one before it fails. The closure run
-# adds --record to ECO_SIGNOFF_ARGS; the runs start a minute apart, because
-# both write runs/signoff.csv at their end.
+# adds --record to ECO_SIGNOFF_ARGS.
 signoff: $(FINAL_DEF) $(FINAL)/$(TOP).png
 	mkdir -p $(SIGNOFF_OUT)
 	status=0; \
@@ -561,16 +560,16 @@ signoff: $(FINAL_DEF) $(FINAL)/$(TOP).png
 	$(MAKE) --no-print-directory check-grades CHECK_DESIGN=eco || status=1; \
 	$(MAKE) --no-print-directory handoff HANDOFF_DESIGN=eco || status=1; exit $$status
 
-# Release 2.0's configurations on the main flow's layout, at both grades
-# side by side. Its closure run added --record to SIGNOFF_ARGS.
+# Release 2.0's configurations on the main flow's layout, at each grade in
+# turn, because two runs side by side came close to the machine's memory.
+# Its closure run added --record to SIGNOFF_ARGS.
 SIGNOFF_ARGS ?= --release
 
 signoff-2.0: $(FINAL_DEF) $(FINAL)/$(TOP).png
 	mkdir -p $(SIGNOFF_OUT)
 	status=0; \
 	$(foreach g,$(GRADES),signoff run $(SIGNOFF_CONFIG_$(g)) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/full_$(g) \
-	  > $(SIGNOFF_OUT)/full_$(g).log 2>&1 & pid_$(g)=$$!; sleep 60; ) \
-	$(foreach g,$(GRADES),wait $$pid_$(g) || status=1; echo "sign-off of release 2.0 at $(g) MHz:"; \
+	  > $(SIGNOFF_OUT)/full_$(g).log 2>&1 || status=1; echo "sign-off of release 2.0 at $(g) MHz:"; \
 	  cat $(SIGNOFF_OUT)/full_$(g).log; ) \
 	exit $$status
 

@@ -108,7 +108,7 @@ spare-eco: $(ECO_BUILD)/source.done $(ECO_NETLIST)
 	  [ -f "$$file" ] || { echo "FAIL spare-eco: missing $$file"; exit 1; }; \
 	done
 	@test -n "$(KLAYOUT_PYTHON)" || { echo "FAIL spare-eco: no Python with klayout (PYTHON_EXE)"; exit 1; }
-	rm -rf $(ECO_RESULTS) $(ECO_FLOW_REPORTS) $(ECO_FINAL)
+	rm -rf $(ECO_RESULTS) $(ECO_FLOW_REPORTS) $(ECO_FINAL) $(ECO_BUILD)/*.spef $(ECO_BUILD)/*.tsv
 	mkdir -p $(ECO_RESULTS) $(ECO_BUILD)
 	cp $(ECO_BASE) $(ECO_RESULTS)/5_route.odb
 	cp $(ECO_BASE:.odb=.sdc) $(ECO_RESULTS)/5_route.sdc
@@ -143,7 +143,8 @@ spare-eco: $(ECO_BUILD)/source.done $(ECO_NETLIST)
 # The change closes against the layout tool's extraction, which counts the
 # fill, because sign-off's does not: every mode's worst slack at both
 # corners and both grades, and the margins of the specification on the
-# changed layout.
+# changed layout. Each grade's sessions read the parasitics that the
+# endpoint timing of that grade extracted just before.
 	$(foreach grade,$(GRADES),$(call eco_modes,$(grade)))
 
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eco-final
@@ -151,7 +152,7 @@ spare-eco: $(ECO_BUILD)/source.done $(ECO_NETLIST)
 # $(1) grade
 define eco_modes
 	rm -f $(ECO_BUILD)/modes_$(1).tsv
-	$(foreach corner,slow fast,$(foreach mode,$(FILL_MODES),CORE_PERIOD_NS=$(GRADE_PERIOD_$(1)) $(call mode_slack,released,$(corner),$(mode),$(ECO_BASE),$(ECO_BUILD)/released_$(corner).spef,$(ECO_BUILD)/modes_$(1).tsv,$(ECO_BUILD))CORE_PERIOD_NS=$(GRADE_PERIOD_$(1)) $(call mode_slack,changed,$(corner),$(mode),$(ECO_RESULTS)/6_final.odb,$(ECO_BUILD)/changed_$(corner).spef,$(ECO_BUILD)/modes_$(1).tsv,$(ECO_BUILD))))
+	$(foreach corner,slow fast,$(foreach mode,$(FILL_MODES),CORE_PERIOD_NS=$(GRADE_PERIOD_$(1)) $(call mode_slack,released,$(corner),$(mode),$(ECO_BASE),$(ECO_BUILD)/released_$(1)_$(corner).spef,$(ECO_BUILD)/modes_$(1).tsv,$(ECO_BUILD))CORE_PERIOD_NS=$(GRADE_PERIOD_$(1)) $(call mode_slack,changed,$(corner),$(mode),$(ECO_RESULTS)/6_final.odb,$(ECO_BUILD)/changed_$(1)_$(corner).spef,$(ECO_BUILD)/modes_$(1).tsv,$(ECO_BUILD))))
 	python3 scripts/fill_modes.py $(ECO_BUILD)/modes_$(1).tsv --layouts released changed --period $(GRADE_PERIOD_$(1)) \
 	  --check changed --setup $(FILL_SETUP_MARGIN) --hold $(FILL_HOLD_MARGIN) > $(ECO_BUILD)/modes_$(1).txt; \
 	  status=$$?; echo "$(1) MHz:"; cat $(ECO_BUILD)/modes_$(1).txt; exit $$status
@@ -202,10 +203,11 @@ ECO_SIGNOFF_CONFIG_120 := signoff/uhuru_sme_eco_120.toml
 ECO_SIGNOFF_GRADES     ?= $(GRADES)
 ECO_SIGNOFF_ARGS       ?= --release
 
-# Every grade is signed off in a folder of its own, side by side, and each
-# runs even when another fails. The runs start a minute apart, because
-# each writes runs/signoff.csv at its end. Like spare-eco, the target names
-# no file of the main flow as a prerequisite.
+# Every grade is signed off in a folder of its own, one after the other,
+# and each runs even when another fails. Two runs side by side need about
+# 35 GB at their peaks, and one was killed for memory beside the other on
+# this 47 GB machine. Like spare-eco, the target names no file of the main
+# flow as a prerequisite.
 spare-eco-signoff:
 	$(foreach grade,$(ECO_SIGNOFF_GRADES),$(if $(ECO_SIGNOFF_CONFIG_$(grade)),,$(error no ECO sign-off configuration of grade $(grade))))
 	@for file in $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.gds $(RESULTS)/6_final.def $(ECO_NETLIST) \
@@ -215,8 +217,8 @@ spare-eco-signoff:
 	mkdir -p $(ECO_BUILD) $(SIGNOFF_OUT)
 	status=0; \
 	$(foreach g,$(ECO_SIGNOFF_GRADES),signoff run $(ECO_SIGNOFF_CONFIG_$(g)) -D variant=$(ECO_VARIANT) $(ECO_SIGNOFF_ARGS) \
-	  --out $(SIGNOFF_OUT)/eco_$(g) > $(ECO_BUILD)/signoff_$(g).log 2>&1 & pid_$(g)=$$!; sleep 60; ) \
-	$(foreach g,$(ECO_SIGNOFF_GRADES),wait $$pid_$(g) || status=1; echo "sign-off of the change at $(g) MHz:"; \
+	  --out $(SIGNOFF_OUT)/eco_$(g) > $(ECO_BUILD)/signoff_$(g).log 2>&1 || status=1; \
+	  echo "sign-off of the change at $(g) MHz:"; \
 	  grep -E '^(FAIL|ERROR)|^ +(fail|error) ' $(ECO_BUILD)/signoff_$(g).log; \
 	  grep '^SIGNOFF' $(ECO_BUILD)/signoff_$(g).log || { echo "no verdict in $(ECO_BUILD)/signoff_$(g).log"; status=1; }; ) \
 	exit $$status
