@@ -29,9 +29,18 @@ One layout serves two speed grades of ``clk``, 103 MHz (9.708 ns) and
 120 MHz (8.333 ns). The layout is closed at 120 MHz and signed off at both
 grades (section 3.3).
 
+Release 2.1 is release 2.0's layout with one metal-only change on five
+spare cells (section 7.3). It sets trailer bit 7 to BOUND_USED (Uhuru-SME
+Interface, section 4.3), which release 2.0 gives as 0. The pins, the
+outline, the abstract, the power grid and the supply taps are unchanged,
+and so are the layers below Metal1, TopMetal1 and TopMetal2.
+A chip that reads bit 7 as 0 must take release 2.1's value, or mask it.
+
 Measured figures come from run r17, which holds the sign-off run of each
 grade, the project's own checks at both grades and the hand-off of release
-2.0, unless a section names another run. The corners are slow (1.08 V,
+2.0, unless a section names another run. The changed layout of release 2.1
+(run r18) gives the same figures to the last digit shown, unless a section
+gives its own. The corners are slow (1.08 V,
 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C). Figures without a
 run are budgets of the specification.
 
@@ -184,30 +193,33 @@ Specification, section 12). The grades differ only in the period of
 asynchronous inputs ``rst_n`` and ``trst_n``, which is one core period of
 the grade. The port budgets of section 2.1 stay in nanoseconds, and scan
 shift and ``tck`` are the same in both. The files and the measured slack of
-each grade are given below (run r17, worst over all modes, setup at the
-slow corner and hold at the fast corner).
+each grade are given below (runs r17 and r18, worst over all modes, setup
+at the slow corner and hold at the fast corner).
 
-==========================  ==========================  ==========================
+==========================  ==========================  ==============================
 Item                        103 MHz                     120 MHz
-==========================  ==========================  ==========================
+==========================  ==========================  ==============================
 clk in func and mbist       9.708 ns                    8.333 ns
 sign-off configuration      signoff/uhuru_sme.toml      signoff/uhuru_sme_120.toml
-sign-off verdict            SIGNOFF PASS                SIGNOFF PASS
-hand-off constraints        sdc/103/                    sdc/120/
+sign-off verdict, 2.0       SIGNOFF PASS                SIGNOFF PASS
+configuration of 2.1        signoff/uhuru_sme_eco.toml  signoff/uhuru_sme_eco_120.toml
+sign-off verdict, 2.1       SIGNOFF PASS                SIGNOFF PASS
+hand-off constraints        sdc/103/, sdc/103/CORNER/   sdc/120/, sdc/120/CORNER/
 power and tap figures       power_103.csv,              power_120.csv,
                             taps_103.csv                taps_120.csv
 setup at sign-off           +1.847 ns                   +0.472 ns
 hold at sign-off            +0.089 ns                   +0.089 ns
-setup with fill             +1.841 ns                   +0.466 ns
+setup with fill, 2.0        +1.841 ns                   +0.466 ns
+setup with fill, 2.1        +1.840 ns                   +0.465 ns
 hold with fill              +0.102 ns                   +0.102 ns
-==========================  ==========================  ==========================
+==========================  ==========================  ==============================
 
 The slack with fill is that of the project's check with the layout tool's
 extraction, which counts the fill (section 5.4). Both grades keep
 the margins of +0.2 ns of setup and +0.03 ns of hold. The block's
 constraints read the period from ``CORE_PERIOD_NS`` and stop without it.
 Each hand-off constraint set fixes the period in its grade.sdc and needs
-no variable.
+no variable, and none sources a file outside its folder (section 7.1).
 
 3.4 Clock Insertion Delay
 -------------------------
@@ -519,8 +531,9 @@ a jump to a higher layer near the pin.
 
 The views of the routed block are built by ``make handoff`` in
 build/handoff/ and checked before a manifest is written. They are taken
-from the final layout, netlist and parasitics of the flow and from the power
-and tap figures of the project's own checks at each grade. The layout, the
+from the changed layout of release 2.1, its netlist and parasitics, and
+from the power and tap figures of the project's own checks at each grade
+on it. The layout, the
 netlist, the parasitics and the timing models are one set for both grades.
 The constraints and the power and tap figures come once for each grade. The
 files are listed below.
@@ -539,11 +552,16 @@ _typ.lib, _fast.lib    125 C, 1.20 V 25 C and 1.32 V -40 C, for both grades
 uhuru_sme_slow.spef,   parasitics of each corner, extracted with the metal
 _typ.spef, _fast.spef  fill
 uhuru_sme.v            netlist, with the antenna diodes and the spare cells
-spares.csv             every spare cell with its group, kind, cell, place
-                       and orientation
+spares.csv             every spare cell with its group, kind, cell, place,
+                       orientation and use (used or free)
 sdc/103/, sdc/120/     constraints of the func, mbist and shift modes at
                        103 MHz and at 120 MHz, each set with the period of
-                       ``clk`` fixed in its grade.sdc
+                       ``clk`` fixed in its grade.sdc, with the port budgets
+                       counted from the ideal clock edge, for a chip run
+                       with the timing models
+sdc/GRADE/slow/,       the same sets with the budgets counted from the port
+typ/, fast/            reference register of that corner, for a chip run
+                       with the netlist and that corner's SPEF
 power_103.csv,         power at idle, ROI load, full load and the bound,
 power_120.csv          drop at 1.25 times full load and the bound, at each
                        grade
@@ -553,6 +571,19 @@ model_check.rpt        timing models against the flat block at both grades
 MANIFEST               SHA-256 of every file, the commit, and the period,
                        constraints and figures of each grade
 =====================  =====================================================
+
+The block's own constraints count the port budgets from the register
+nearest the mean clock arrival, which a procedure of the sign-off machine
+finds on the routed block. The hand-off sets hold its result written out,
+so a chip run needs no file outside them. The register differs by corner
+(for ``clk`` at the slow corner a score adder's register, at the fast one
+a skid register of the input parser), so each corner has its own set, and
+one register for all three corners missed the ``tck`` slacks by up to
+1.5 ps. ``make handoff`` times the routed block flat with the block's
+constraints and with each corner's set, and requires every port slack to
+agree within 1 ps. All 157 ports agreed to 0.00 ps at both grades and
+three corners (run r18). In the timing models' stand-in top the procedure
+counts from the clock edge, as the grade sets do.
 
 7.2 Timing Models
 -----------------
@@ -628,14 +659,15 @@ input open, connects a pin that is still on a net, leaves a net with two
 drivers, or when any instance differs afterwards in master, place or
 orientation. The variant is then filled and streamed as the release is,
 the Activ fill of its GDS is compared with that of the released GDS, and
-the changed netlist is proved equal to the RTL. The Activ fill is the only
+the changed netlist is proved equal to the RTL, or for a change of
+function to the patched RTL. The Activ fill is the only
 part of the layout that lives in the GDS alone, so the project's own
 comparison covers it alone and leaves the cells, their placement and the
 other layers below Metal1 to sign-off. Last, every mode is timed at the
-slow and fast corners with the layout tool's extraction, which counts the
-fill where sign-off's does not, and the stage fails when the changed
-layout has less than 0.2 ns of setup at the slow corner or 0.03 ns of hold
-at the fast corner in any mode. Only a change that passes all four, and
+slow and fast corners and at both grades with the layout tool's
+extraction, which counts the fill where sign-off's does not, and the stage
+fails when the changed layout has less than 0.2 ns of setup at the slow
+corner or 0.03 ns of hold at the fast corner in any mode. Only a change that passes all four, and
 the sign-off below, is taken to the chip, which then needs new masks from
 Metal1 up. A functional fix is proved against the corrected RTL instead.
 
@@ -647,7 +679,21 @@ release's final DEF, written from the database that make rebuilds, because
 sign-off refuses the layout tool's database schema. It keeps the base
 layers, the placement, the clock tree, the ports, the pins, the pin order,
 the outline and the wiring of TopVia1 to TopMetal2. The goals allow no cell
-to be added, removed, resized or moved.
+to be added, removed, resized or moved. Sign-off counts the fill as one
+more rerouted net whenever the refill moves a fill shape, so its
+nets_rerouted is the change script's count plus one (run r18).
+
+Release 2.1 is the first change of function made so (Uhuru-SME
+Specification, section 13). Its change list, flow/eco_changes/bound_used.txt,
+takes five spares of groups 15 and 16 into use, a NOR2 and a buffer of
+group 15 and an inverter, a NOR2 and the MUX2 of group 16, and puts the
+MUX2 in front of the result register that drives trailer bit 7. Fifteen
+nets were routed again with no routing or antenna violation, the changed
+netlist was proved equal to the patched RTL, and every mode kept its
+worst slack with the fill at both grades (run r18). The sign-off
+configurations name the patched copy of the sources in their design files
+(design_eco.json, design_eco_120.json) and the patched RTL's synthesis,
+and judge the changed layout with the release bars.
 
 Run r17 made the stage's scratch change on the 120 MHz layout: the two
 buffers of group 08 in series into net _20132_, in front of
@@ -672,11 +718,11 @@ with one cell moved by 0.48 um failed the front-end comparison, and the
 stage failed on each of ten bad change lists and script copies. Sign-off's
 DRC and LVS were not run on that changed GDS.
 
-Once a spare is taken into use, the spare check (``make check-spares``)
-fails on it by design, because its pins leave the tie nets; in run r15 it
-named the two buffers' four pins. The spare map lists every spare of the
-release, used or not, so the change list, which names the spares taken
-into use, goes with the changed GDS.
+The spare check (``make check-spares``) and the spare map read the change
+list. A spare that the list takes into use must have every input on a
+signal net and a loaded output, and every other spare must still be tied
+and open. The map marks each spare as used or free, and release 2.1 uses 5
+of the 783.
 
 8 Not Run and Estimates
 =======================
@@ -727,7 +773,12 @@ The points below were not run, or rest on an estimate.
   spare was simulated in use.
 * The metal-only ECO stage was shown on one change in run r15, without
   sign-off's DRC and LVS on the changed GDS. Its run r17, with the ECO
-  sign-off at both grades, is reported in section 7.3.
+  sign-off at both grades, and the change of release 2.1 (run r18) are
+  reported in section 7.3.
+* The changed netlist of release 2.1 differs from release 2.0's RTL, as
+  release 2.0's testbench shows on it (run r18), but the equivalence
+  checker's run on the two ended without a decision, so the difference is
+  not proved formally.
 * The hand-off views of this layout were checked by ``make handoff`` and
   their power, drop and tap figures are those of section 5. The views were
   not otherwise read for these notes. The one set of timing models was
