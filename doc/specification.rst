@@ -1009,13 +1009,13 @@ are estimates from the datasheets and the planned cell power. The
 measured cell power of the release (run r17) with the SRAMs at their
 datasheet figures gives the last column.
 
-=====  =========  =============  ==========  ===========  ==================
-Grade  SRAMs      Cells,         Full load,  Rail         With measured
-       (estimate) planned        estimate    current      cells (run r17)
-=====  =========  =============  ==========  ===========  ==================
-103    99.6 mW    46 mW          146 mW      122 mA       129.8 mW
-120    116.1 mW   54 mW          170 mW      141 mA       151.3 mW
-=====  =========  =============  ==========  ===========  ==================
+=====  ==========  ==========  ==========  ==========  ==================
+Grade  SRAMs,      Cells,      Full load,  Rail        With measured
+       estimate    planned     estimate    current     cells (run r17)
+=====  ==========  ==========  ==========  ==========  ==================
+103    99.6 mW     46 mW       146 mW      122 mA      129.8 mW
+120    116.1 mW    54 mW       170 mW      141 mA      151.3 mW
+=====  ==========  ==========  ==========  ==========  ==================
 
 Standard-cell power at idle must stay within 15% of
 the standard-cell power at full load, and during ROI load (one beat every
@@ -1163,6 +1163,9 @@ eco-bench-2-0  release 2.0 bench      the locked testbench and cases on the
                                       changed netlist, which must fail on
                                       trailer bit 7 in some run and give a
                                       verdict in every run
+eco-bench-     release 2.1 bench      the patched testbench and cases on
+unpatched                             release 2.0's RTL, held as
+                                      eco-bench-2-0
 eco-files-     ECO design files       design_eco.json and design_eco_120.json
 check                                 as scripts/eco_design.py writes them,
                                       run in CI
