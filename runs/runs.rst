@@ -47,6 +47,11 @@ r17    7a293ae     release 2.0, 120     +0.472    0.000     +0.089  0         0 
 r17    7a293ae     release 2.0, 103     +1.847    0.000     +0.089  0         0      818,717 um2
 r17    c591474     ECO sign-off, both   +0.472    0.000     +0.089  --        0      818,717 um2
 r17    8a4f025     ECO, release bars    +0.472    0.000     +0.089  --        0      818,717 um2
+r18    c576259     DRC decks, density   --        --        --      --        1      --
+r18    3b991be     ECO closure, 120     +0.472    0.000     +0.089  --        0      818,717 um2
+r18    3b991be     ECO closure, 103     +1.847    0.000     +0.089  --        0      818,717 um2
+r18    dbcee99     release 2.1, 120     +0.472    0.000     +0.089  --        0      818,717 um2
+r18    dbcee99     release 2.1, 103     +1.847    0.000     +0.089  --        0      818,717 um2
 =====  ==========  ===================  ========  ========  ======  ========  =====  ===========
 
 The records are r01_first_synthesis.rst, r02_bench_integration.rst,
@@ -54,7 +59,7 @@ r03_placed_trial.rst, r04_mutants.rst, r05_first_full_pass.rst,
 r06_signoff.rst, r07_mutants.rst, r08_handoff.rst, r09_closure.rst,
 r10_extra_drc.rst, r11_release.rst, r12_closing.rst,
 r13_wide_fillers.rst, r14_fill_trial.rst, r15_spare_eco.rst,
-r16_release_1_2.rst and r17_release_2_0.rst. From r05 on, slack
+r16_release_1_2.rst, r17_release_2_0.rst and r18_release_2_1.rst. From r05 on, slack
 is sign-off's, with extracted parasitics and propagated clocks, except for
 the two attempts of r17, whose slack is the flow's final report of the
 layout without fill. Sign-off's
@@ -71,4 +76,7 @@ sign-off's DRC with density on the filled GDS; for r15 the router's count
 on the changed nets. The sign-off figures of
 the closure runs of r17 at both grades and of its ECO configurations are
 recorded in signoff.csv by the command's --record option (those of r16
-and r11 before them).
+and r11 before them), and those of r18 replace the ECO configurations'
+rows with the figures of the release 2.1 change. The rows of r18 are of
+the changed layout, at the period of their grade, with the decks row the
+markers of sign-off's DRC with the extra and density rules on its GDS.
