@@ -427,8 +427,13 @@ equal byte for byte to those of the working build, the hand-off manifest
 names dbcee99 with no uncommitted change, and ``signoff lock`` passed in
 the release checkout. Release 2.0's 103 MHz configuration, with its power
 workload moved into it, gave 81.902 mW in a power-only run on release
-2.0's layout, as in r17; its whole run (``make signoff-2.0``) was not
-repeated.
+2.0's layout, as in r17. ``make signoff-2.0`` then ran both of release
+2.0's configurations in turn on the working build's release 2.0 layout,
+with the release bars, from 00:39 to 01:21 at 7fec0cd, each with its
+record check at 22 of 22::
+
+   SIGNOFF PASS uhuru_sme: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS uhuru_sme_120: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
 9 Not Run and Open
 ==================
@@ -443,9 +448,6 @@ repeated.
   SRAM power an estimate, and sign-off's extraction without the fill.
 * The clock tree's fix (section 7.1) waits for an all-layer release, and
   its figures are the tree builder's estimates.
-* Release 2.0's configurations were run whole only in r17. Here the
-  103 MHz one ran its power check alone, after its workload setting moved
-  into it, and ``make signoff-2.0`` was not run.
 * The patched RTL's own synthesis has 34,975 cells against release 2.0's
   34,808. It serves only sign-off's equivalence of the change and was not
   laid out.
