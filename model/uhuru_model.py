@@ -57,6 +57,7 @@ REFUSED_ROI    = 1 << 3
 REFUSED_MODEL  = 1 << 4
 REFUSED_POSES  = 1 << 5
 START_DROPPED  = 1 << 6
+BOUND_USED     = 1 << 7
 
 SENTINEL = "F" * 17
 
@@ -356,6 +357,13 @@ class SearchRecord:
         self.status = 0
         self.trailer = None
 
+    def ended(self, status):
+        """Status of the trailer that ends a search that ran."""
+        self.status |= status
+        if self.config.bound:
+            self.status |= BOUND_USED
+        return self.status
+
 
 class Engine:
     """State right after a core reset, fed one input beat at a time."""
@@ -561,8 +569,7 @@ class Engine:
             return
         # Counts depend on timing, so an abort is taken as arriving before
         # the first candidate.
-        record.status |= ABORTED
-        record.trailer = self.trailer(record.status)
+        record.trailer = self.trailer(record.ended(ABORTED))
         self.running = None
 
     def finish_search(self):
@@ -570,9 +577,8 @@ class Engine:
         outcome = record.outcome
         for candidate in outcome.results:
             self.output.append((0, result_beat(candidate)))
-        record.status |= DONE
         counts = tuple(len(outcome.candidates[level]) for level in range(LEVELS))
-        record.trailer = self.trailer(record.status, counts)
+        record.trailer = self.trailer(record.ended(DONE), counts)
         self.running = None
 
     def finish(self):
@@ -662,6 +668,51 @@ def self_test():
     expect("point fields", decode_point(encode_point(-256, -128, 127)), (-256, -128, 127, 1))
     expect("distinct rows", distinct_rows([encode_point(0, dy, 0) for dy in (-1, 0, 1, 2)]), True)
     expect("shared row class", distinct_rows([encode_point(0, dy, 0) for dy in (-4, 0, 1, 2)]), False)
+
+    # Trailer status, BOUND_USED from the value that the search took
+    def write(address, value):
+        return (1, (TYPE_REGISTER << 56) | (address << 40) | value)
+
+    def model_load():
+        return [write(COMMAND, MODEL_BEGIN), (0, (TYPE_MODEL << 56) | (1 << 16)), (0, 0), (1, 0),
+                write(COMMAND, MODEL_COMMIT)]
+
+    stores = [(1, 0), write(ROI_SIZE, 0x0404), write(COMMAND, ROI_BEGIN)]
+    for level in range(LEVELS):
+        words = 4 >> level
+        for y in range(4 >> level):
+            stores.append((0, (TYPE_ROI << 56) | (level << 48) | (y << 32)))
+            stores += [(int(w == words - 1), 0) for w in range(words)]
+    stores += [write(COMMAND, ROI_COMMIT)] + model_load()
+    stores += [write(POSE_SHAPE, 0x101)] + [write(a, 1) for a in LEVEL_POSES + THRESHOLD]
+    bound_on = [write(SEARCH_CONTROL, 1)]
+
+    def statuses(beats):
+        return [data & 0xFF for kind, data in run(beats).output if kind]
+
+    expect("reset trailer", run([]).output, [(1, TRAILER | RESET)])
+    expect("done, bound off", statuses(stores + [write(COMMAND, START)]), [RESET, DONE])
+    expect("done, bound on", statuses(stores + bound_on + [write(COMMAND, START)]),
+           [RESET, DONE | BOUND_USED])
+    expect("aborted, bound on", statuses(stores + bound_on + [write(COMMAND, START),
+                                                              write(COMMAND, ABORT)]),
+           [RESET, ABORTED | BOUND_USED])
+    expect("start and abort in one write",
+           statuses(stores + bound_on + [write(COMMAND, START | ABORT)]),
+           [RESET, ABORTED | BOUND_USED])
+    expect("start dropped", statuses(stores + bound_on + [write(COMMAND, START)] * 2),
+           [RESET, START_DROPPED | DONE | BOUND_USED])
+    expect("refused starts", statuses(stores + bound_on + [
+        write(POSE_SHAPE, 0), write(COMMAND, START), write(POSE_SHAPE, 0x101),
+        write(COMMAND, MODEL_BEGIN | START), write(COMMAND, ROI_BEGIN | START)]),
+           [RESET, REFUSED_POSES, REFUSED_MODEL, REFUSED_ROI | REFUSED_MODEL])
+    expect("write behind the start", statuses(stores + bound_on + [
+        write(COMMAND, START), write(SEARCH_CONTROL, 0)] + model_load() + [write(COMMAND, START)]),
+           [RESET, DONE | BOUND_USED, DONE])
+    expect("write during the search", statuses(stores + [
+        write(COMMAND, START), (1, 0), write(SEARCH_CONTROL, 1)] + model_load()
+        + [write(COMMAND, START)]),
+           [RESET, DONE, DONE | BOUND_USED])
 
     for failure in failures:
         print("FAIL " + failure)

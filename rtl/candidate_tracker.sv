@@ -45,6 +45,7 @@ module candidate_tracker
   input  logic                                 flush,
   input  logic                                 trailer_request,
   input  logic [6:0]                           trailer_status,
+  input  logic                                 trailer_bound_used,
   output logic                                 trailer_done,
 
   // Result FIFO
@@ -422,7 +423,7 @@ module candidate_tracker
     if (retire) begin
       result_data <= {18'd0, retire_entry};
     end else begin
-      result_data <= {1'b1, 23'd0, level2_count, level1_count, result_count, 8'd0, 1'b0, trailer_status};
+      result_data <= {1'b1, 23'd0, level2_count, level1_count, result_count, 8'd0, trailer_bound_used, trailer_status};
     end
   end
 

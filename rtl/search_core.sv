@@ -176,6 +176,7 @@ module search_core
   logic                         flush;
   logic                         trailer_request;
   logic [6:0]                   trailer_status;
+  logic                         trailer_bound_used;
   logic                         trailer_done;
 
   sequencer u_sequencer (
@@ -229,6 +230,7 @@ module search_core
     .flush              (flush),
     .trailer_request    (trailer_request),
     .trailer_status     (trailer_status),
+    .trailer_bound_used (trailer_bound_used),
     .trailer_done       (trailer_done)
   );
 
@@ -460,6 +462,7 @@ module search_core
     .flush              (flush),
     .trailer_request    (trailer_request),
     .trailer_status     (trailer_status),
+    .trailer_bound_used (trailer_bound_used),
     .trailer_done       (trailer_done),
     .result_push        (result_push),
     .result_data        (result_data),

@@ -71,6 +71,7 @@ module sequencer
   output logic                                 flush,
   output logic                                 trailer_request,
   output logic [6:0]                           trailer_status,
+  output logic                                 trailer_bound_used,
   input  logic                                 trailer_done
 );
 
@@ -325,6 +326,10 @@ module sequencer
       };
     end
   end
+
+  // BOUND_USED is the snapshot's BOUND_ENABLE on the trailer of a search
+  // that ran, DONE or ABORTED
+  assign trailer_bound_used = settings.bound_enable && (trailer_status[1] || trailer_status[0]);
 
   // ==========================================================================
   //  Level geometry

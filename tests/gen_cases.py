@@ -154,6 +154,9 @@ class Stream:
     def raw(self, beats):
         self.beats.extend(beats)
 
+    def idle(self, count):
+        self.beats.extend([(1, 0)] * count)
+
     def write(self, address, value, last=True):
         self.beats.append((int(last), (model.TYPE_REGISTER << 56) | (address << 40)
                            | (value & 0xFFFFFFFF)))
@@ -210,19 +213,20 @@ class Stream:
             self.command(model.MODEL_COMMIT)
 
     def configure(self, rotations, scales, levels, thresholds, bound):
-        self.write(model.SEARCH_CONTROL, int(bound))
+        if bound is not None:
+            self.write(model.SEARCH_CONTROL, int(bound))
         self.write(model.POSE_SHAPE, rotations | (scales << 8))
         for level in range(model.LEVELS):
             entries, base = levels[level]
             self.write(model.LEVEL_POSES[level], entries | (base << 16))
             self.write(model.THRESHOLD[level], thresholds[level] & 0x1FFFFF)
 
-    def barrier(self):
+    def barrier(self, commit=True):
         # A model packet waits at its header until the running search ends,
         # so the next start cannot arrive while that search still runs.
         last = model.MODEL_ENTRIES - 1
         entry = self.entries.get(last, [model.encode_point(0, 0, 0, valid=False)] * 4)
-        self.load_model({last: entry})
+        self.load_model({last: entry}, commit=commit)
 
 
 def pose_table(poses_by_level, bases):
@@ -693,7 +697,7 @@ def case_errors():
                 "refusals %s" % [hex(r.status) for r in records])
         counts = [(r.trailer >> 8) & 0xFF for r in records]
         require(counts == expected_malformed, "malformed counts %s" % counts)
-        require(records[-1].status == model.DONE, "final search runs")
+        require(records[-1].status == model.DONE | model.BOUND_USED, "final search runs")
         require(result_keys(records[-1]) == [(part[0], part[1], 1, 0, 1024)], "final result")
         return "malformed counts %s" % counts
 
@@ -748,7 +752,8 @@ def case_start_drop():
 
     def check(engine):
         record, = engine.records
-        require(record.status == model.DONE | model.START_DROPPED, "dropped start")
+        require(record.status == model.DONE | model.START_DROPPED | model.BOUND_USED,
+                "dropped start")
         require(result_keys(record) == [(part[0], part[1], 1, 0, 1024)], "result")
         return "one trailer"
 
@@ -970,6 +975,241 @@ def case_register_writes():
     return stream, check
 
 
+# =============================================================================
+#  Trailer BOUND_USED
+# =============================================================================
+
+DONE       = model.DONE
+ABORTED    = model.ABORTED
+DROPPED    = model.START_DROPPED
+BOUND      = model.BOUND_USED
+SMALL_PART = (2, 3)
+
+# Null beats between a START and its ABORT, so that the ABORT reaches the
+# search after the pose table check, in the top-level walk
+RUN_DELAY = 64
+
+
+def statuses(engine):
+    return [record.status for record in engine.records]
+
+
+def require_statuses(engine, wanted):
+    got = statuses(engine)
+    require(got == wanted, "trailer status %s, expected %s" % (
+        [hex(status) for status in got], [hex(status) for status in wanted]))
+    return "trailers %s" % " ".join("%02X" % status for status in got)
+
+
+def require_small_results(engine):
+    for record in searches(engine):
+        if record.status & DONE:
+            require(result_keys(record) == [SMALL_PART + (1, 0, 1024)],
+                    "results %s" % result_keys(record))
+
+
+def case_bound_done():
+    rng = random.Random(116)
+    stream = Stream()
+    small_setup(rng, stream, part=SMALL_PART, bound=False)
+    stream.command(model.START)
+    for bound in (1, 0):
+        stream.barrier()
+        stream.write(model.SEARCH_CONTROL, bound)
+        stream.command(model.START)
+
+    def check(engine):
+        require_small_results(engine)
+        return require_statuses(engine, [DONE, DONE | BOUND, DONE])
+
+    return stream, check
+
+
+def case_bound_abort():
+    rng = random.Random(117)
+    scene = Scene(8, 32)
+    poses = [[box_pose(rng, 8, 8, 64) for rotation in range(8)] for level in range(3)]
+    part = (33, 2)
+    for level in range(model.LEVELS):
+        scene.plant(level, poses[level][2], part[0] >> level, part[1] >> level)
+    scene.fill(rng, 0.7)
+    packed = [[pack_pose(points) for points in level_poses] for level_poses in poses]
+
+    stream = Stream()
+    stream.roi_size(8, 32)
+    stream.load_scene(scene)
+    stream.load_model(pose_table(packed, [0, 128, 256]))
+    stream.configure(8, 1, [(16, 0), (16, 128), (16, 256)], [3000] * 3, bound=True)
+
+    # During the start's pose table check
+    for bound in (1, 0):
+        stream.write(model.SEARCH_CONTROL, bound)
+        stream.command(model.START)
+        stream.command(model.ABORT)
+        stream.barrier()
+
+    # During the top-level walk
+    for bound in (1, 0):
+        stream.write(model.SEARCH_CONTROL, bound)
+        stream.command(model.START)
+        stream.idle(RUN_DELAY)
+        stream.command(model.ABORT)
+        stream.barrier()
+
+    # In the START's own write, and after a dropped START
+    stream.write(model.SEARCH_CONTROL, 1)
+    stream.command(model.START | model.ABORT)
+    stream.barrier()
+    stream.command(model.START)
+    stream.command(model.START)
+    stream.command(model.ABORT)
+    stream.barrier()
+    stream.command(model.START)
+
+    def check(engine):
+        records = engine.records
+        require(len(records[0].outcome.jobs[2]) == 128, "long search")
+        require(result_keys(records[-1]) == [part + (2, 0, 4096)], "result after the aborts")
+        return require_statuses(engine, [
+            ABORTED | BOUND, ABORTED, ABORTED | BOUND, ABORTED, ABORTED | BOUND,
+            DROPPED | ABORTED | BOUND, DONE | BOUND])
+
+    return stream, check
+
+
+def case_bound_drop():
+    rng = random.Random(118)
+    stream = Stream()
+    small_setup(rng, stream, part=SMALL_PART, bound=True)
+    stream.command(model.START)
+    stream.command(model.START)
+    stream.barrier()
+    stream.write(model.SEARCH_CONTROL, 0)
+    stream.command(model.START)
+    stream.command(model.START)
+    stream.barrier()
+
+    # The write between the two STARTs is taken by the next search
+    stream.write(model.SEARCH_CONTROL, 1)
+    stream.command(model.START)
+    stream.write(model.SEARCH_CONTROL, 0)
+    stream.command(model.START)
+    stream.barrier()
+    stream.command(model.START)
+
+    def check(engine):
+        require_small_results(engine)
+        return require_statuses(engine, [
+            DROPPED | DONE | BOUND, DROPPED | DONE, DROPPED | DONE | BOUND, DONE])
+
+    return stream, check
+
+
+def case_bound_refused():
+    rng = random.Random(119)
+    stream = Stream()
+    small_setup(rng, stream, part=SMALL_PART, bound=True)
+    stream.command(model.START)
+    stream.barrier()
+
+    # Each refusal alone, then all three, with BOUND_ENABLE at 1. A commit
+    # right after its begin makes the kept store valid again.
+    stream.command(model.ROI_BEGIN | model.START)
+    stream.command(model.ROI_COMMIT)
+    stream.command(model.MODEL_BEGIN | model.START)
+    stream.command(model.MODEL_COMMIT)
+    stream.write(model.POSE_SHAPE, 0 | (1 << 8))
+    stream.command(model.START)
+    stream.write(model.POSE_SHAPE, 2 | (9 << 8))
+    stream.command(model.START)
+    stream.write(model.POSE_SHAPE, 2 | (1 << 8))
+    stream.write(model.LEVEL_POSES[1], 0 | (8 << 16))
+    stream.command(model.START)
+    stream.write(model.LEVEL_POSES[1], 4 | (2041 << 16))
+    stream.command(model.START)
+    stream.write(model.POSE_SHAPE, 0 | (1 << 8))
+    stream.command(model.ROI_BEGIN | model.MODEL_BEGIN | model.START)
+    stream.command(model.ROI_COMMIT | model.MODEL_COMMIT)
+    stream.write(model.POSE_SHAPE, 2 | (1 << 8))
+    stream.write(model.LEVEL_POSES[1], 4 | (8 << 16))
+    stream.command(model.START)
+
+    def check(engine):
+        require_small_results(engine)
+        poses = model.REFUSED_POSES
+        return require_statuses(engine, [
+            DONE | BOUND, model.REFUSED_ROI, model.REFUSED_MODEL, poses, poses, poses, poses,
+            model.REFUSED_ROI | model.REFUSED_MODEL | poses, DONE | BOUND])
+
+    return stream, check
+
+
+def case_bound_reset():
+    rng = random.Random(120)
+    stream = Stream()
+    small_setup(rng, stream, part=SMALL_PART, bound=None)
+    stream.command(model.START)
+    stream.barrier()
+    stream.write(model.SEARCH_CONTROL, 1)
+    stream.command(model.START)
+
+    def check(engine):
+        require_small_results(engine)
+        return require_statuses(engine, [DONE, DONE | BOUND])
+
+    return stream, check
+
+
+def case_bound_at_start():
+    rng = random.Random(121)
+    stream = Stream()
+    small_setup(rng, stream, part=SMALL_PART, bound=True)
+
+    # The write right behind the START reaches the register in the cycle in
+    # which the search takes its values, and belongs to the next search
+    stream.command(model.START)
+    stream.write(model.SEARCH_CONTROL, 0)
+    stream.barrier()
+    stream.command(model.START)
+    stream.write(model.SEARCH_CONTROL, 1)
+    stream.barrier()
+    stream.command(model.START)
+    stream.barrier()
+    stream.write(model.SEARCH_CONTROL, 0)
+    stream.command(model.START)
+
+    def check(engine):
+        require_small_results(engine)
+        return require_statuses(engine, [DONE | BOUND, DONE, DONE | BOUND, DONE])
+
+    return stream, check
+
+
+def case_bound_queued():
+    rng = random.Random(122)
+    stream = Stream()
+    small_setup(rng, stream, part=SMALL_PART, bound=True)
+
+    # A write that reaches the register during the search
+    stream.command(model.START)
+    stream.idle(8)
+    stream.write(model.SEARCH_CONTROL, 0)
+    stream.barrier()
+    stream.command(model.START)
+
+    # A write queued behind a model packet that waits for the search's end
+    stream.barrier(commit=False)
+    stream.write(model.SEARCH_CONTROL, 1)
+    stream.command(model.MODEL_COMMIT)
+    stream.command(model.START)
+
+    def check(engine):
+        require_small_results(engine)
+        return require_statuses(engine, [DONE | BOUND, DONE, DONE | BOUND])
+
+    return stream, check
+
+
 CASES = [
     ("workload", case_workload),
     ("roi_load", case_roi_load),
@@ -987,6 +1227,13 @@ CASES = [
     ("cosine_table", case_cosine_table),
     ("entry_rows", case_entry_rows),
     ("register_writes", case_register_writes),
+    ("bound_done", case_bound_done),
+    ("bound_abort", case_bound_abort),
+    ("bound_drop", case_bound_drop),
+    ("bound_at_start", case_bound_at_start),
+    ("bound_queued", case_bound_queued),
+    ("bound_refused", case_bound_refused),
+    ("bound_reset", case_bound_reset),
 ]
 
 
