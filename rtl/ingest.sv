@@ -21,6 +21,7 @@ module ingest
   output logic           roi_valid,
   output logic           model_valid,
   input  logic           search_busy,
+  input  logic           start_hold,
 
   output logic           roi_write,
   output logic [1:0]     roi_level,
@@ -148,6 +149,7 @@ module ingest
   logic        model_header_bad;
   logic        roi_header_bad;
   logic        header_held;
+  logic        start_held;
   logic        roi_open;
   logic        model_open;
 
@@ -196,7 +198,17 @@ module ingest
                     && (packet_type == TYPE_MODEL || packet_type == TYPE_ROI)
                     && (search_busy || start);
 
-  assign consume = main_valid && !header_held;
+  // A START waits in the buffer until the one before it has been decided
+  // and while a refused start's trailer waits for room in the result FIFO,
+  // because each START needs a search or a trailer of its own
+  assign start_held = state == STATE_HEADER
+                   && packet_type == TYPE_REGISTER
+                   && main_last
+                   && register_address == ADDRESS_COMMAND
+                   && register_value[0]
+                   && (start || start_hold);
+
+  assign consume = main_valid && !header_held && !start_held;
 
   // ==========================================================================
   //  Packet state
@@ -599,7 +611,7 @@ module ingest
   assign ingest_held = input_boundary && !main_valid && !s_axis_tready && !roi_write && !model_write;
 
   assign clock_enable = accept
-                     || (main_valid && !header_held)
+                     || consume
                      || roi_write
                      || model_write
                      || start

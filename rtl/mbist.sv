@@ -20,6 +20,7 @@ module mbist
   output logic       bist_hold,
   output logic       bist_running,
   output logic       bist_done,
+  input  logic [13:0] bist_fail,
 
   output logic [2:0] bist_select,
   output logic [2:0] bist_enable,
@@ -36,7 +37,8 @@ module mbist
     STATE_ENTER,
     STATE_MARCH,
     STATE_DRAIN,
-    STATE_EXIT
+    STATE_EXIT,
+    STATE_FINISH
   } bist_state_t;
 
   // ==========================================================================
@@ -189,9 +191,11 @@ module mbist
       end
 
       case (state)
+        // A request without groups passes the drain too, so that FAIL is
+        // cleared a cycle before DONE rises
         STATE_IDLE: begin
           if (go) begin
-            state        <= groups_sync == 3'b000 ? STATE_EXIT : STATE_ENTER;
+            state        <= groups_sync == 3'b000 ? STATE_DRAIN : STATE_ENTER;
             bist_select  <= first_group;
             groups_left  <= groups_sync & ~first_group;
             aborting     <= 1'b0;
@@ -242,11 +246,17 @@ module mbist
           end
         end
 
-        // Exit, and the unused codes
+        // DONE settles a cycle before RUNNING falls, because the TAP
+        // synchronizes each status bit on its own
+        STATE_EXIT: begin
+          state     <= STATE_FINISH;
+          bist_done <= !aborting;
+        end
+
+        // Finish, and the unused codes
         default: begin
           state        <= STATE_IDLE;
           bist_running <= 1'b0;
-          bist_done    <= !aborting;
         end
       endcase
     end
@@ -303,5 +313,14 @@ module mbist
 
   enable_in_group : assert property (@(posedge clk) disable iff (!reset_n)
     (bist_enable & ~bist_select) == 3'b000);
+
+  // Status order as the TAP's per-bit synchronizers need it: DONE and FAIL
+  // are final a cycle before RUNNING falls, and FAIL is cleared a cycle
+  // before DONE rises
+  status_before_end : assert property (@(posedge clk) disable iff (!reset_n)
+    $fell(bist_running) |-> $stable(bist_done) && $stable(bist_fail));
+
+  fail_before_done : assert property (@(posedge clk) disable iff (!reset_n)
+    $rose(bist_done) |-> $stable(bist_fail));
 
 endmodule

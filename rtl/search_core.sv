@@ -15,6 +15,7 @@ module search_core
   input  logic                 roi_valid,
   input  logic                 model_valid,
   output logic                 search_busy,
+  output logic                 start_hold,
 
   input  logic                 roi_write,
   input  logic [1:0]           roi_level,
@@ -189,6 +190,7 @@ module search_core
     .roi_valid          (roi_valid),
     .model_valid        (model_valid),
     .search_busy        (search_busy),
+    .start_hold         (start_hold),
     .model_read         (model_read),
     .model_entry        (model_read_entry),
     .decode_valid       (decode_valid),

@@ -16,6 +16,7 @@ module sequencer
   input  logic                                 roi_valid,
   input  logic                                 model_valid,
   output logic                                 search_busy,
+  output logic                                 start_hold,
 
   // Issue stage
   output logic                                 model_read,
@@ -248,7 +249,9 @@ module sequencer
           end
         end
 
-        // The walk computes the scale strides of the pose table
+        // The walk computes the scale strides of the pose table. An empty
+        // ROI, the reset value of ROI_SIZE, gives the top level no job, and
+        // the search ends at once.
         SEARCH_CHECK: begin
           if (abort) begin
             abort_pending <= 1'b1;
@@ -257,6 +260,8 @@ module sequencer
             if (abort || abort_pending) begin
               search_state <= SEARCH_TRAILER;
               aborted      <= 1'b1;
+            end else if ((settings.roi_words == 5'd0) || (settings.roi_rows == 8'd0)) begin
+              search_state <= SEARCH_TRAILER;
             end else begin
               search_state <= SEARCH_LEVEL;
               level        <= 2'd2;
@@ -306,17 +311,22 @@ module sequencer
   end
 
   assign search_busy     = search_state != SEARCH_IDLE;
+
+  // A refused start's trailer that waits for room holds the next START in
+  // the input, which would otherwise be taken as dropped by a search
+  assign start_hold      = (search_state == SEARCH_TRAILER) && (refused_roi || refused_model || refused_poses);
   assign flush           = (search_state == SEARCH_DRAIN) || ((search_state == SEARCH_TRAILER) && aborted);
   assign trailer_request = (search_state == SEARCH_TRAILER)
                         || ((search_state == SEARCH_IDLE) && start && start_refused);
 
-  // START_DROPPED, REFUSED_POSES, REFUSED_MODEL, REFUSED_ROI, RESET, ABORTED, DONE
+  // START_DROPPED, REFUSED_POSES, REFUSED_MODEL, REFUSED_ROI, RESET, ABORTED, DONE.
+  // A START in the cycle in which the trailer is queued belongs to it.
   always_comb begin
     if (search_state == SEARCH_IDLE) begin
       trailer_status = {1'b0, !poses_fit, !model_valid, !roi_valid, 3'b000};
     end else begin
       trailer_status = {
-        start_dropped,
+        start_dropped || start,
         refused_poses,
         refused_model,
         refused_roi,
@@ -528,6 +538,8 @@ module sequencer
         else $error("sequencer: model read outside a running search");
       assert (!((search_state == SEARCH_CHECK) && check_done && pose_refused))
         else $error("sequencer: pose table passed the start check but failed the walk");
+      assert (!(start && start_hold))
+        else $error("sequencer: START taken while a refused start's trailer waits");
     end
   end
 

@@ -87,20 +87,23 @@ module tap (
 
   always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
-      instruction       <= IR_BYPASS;
       instruction_shift <= IR_CAPTURE;
-    end else begin
-      if (state == CAPTURE_IR) begin
-        instruction_shift <= IR_CAPTURE;
-      end else if (state == SHIFT_IR) begin
-        instruction_shift <= {tdi, instruction_shift[3:1]};
-      end
+    end else if (state == CAPTURE_IR) begin
+      instruction_shift <= IR_CAPTURE;
+    end else if (state == SHIFT_IR) begin
+      instruction_shift <= {tdi, instruction_shift[3:1]};
+    end
+  end
 
-      if (state == TEST_LOGIC_RESET) begin
-        instruction <= IR_BYPASS;
-      end else if (state == UPDATE_IR) begin
-        instruction <= instruction_shift;
-      end
+  // Update stages load on the falling tck edge inside Update-IR and
+  // Update-DR, as IEEE 1149.1 has it, so that tck may stop low after them
+  always_ff @(negedge tck or negedge trst_n) begin
+    if (!trst_n) begin
+      instruction <= IR_BYPASS;
+    end else if (state == TEST_LOGIC_RESET) begin
+      instruction <= IR_BYPASS;
+    end else if (state == UPDATE_IR) begin
+      instruction <= instruction_shift;
     end
   end
 
@@ -121,7 +124,9 @@ module tap (
 
   assign status_in = {bist_running, bist_done, bist_fail};
 
-  // Status is static while it is read, so a plain synchronizer per bit serves
+  // Each status bit has a synchronizer of its own. The BIST controller sets
+  // DONE and FAIL a clk cycle before RUNNING falls, so a capture with RUNNING
+  // low shows their final values.
   for (genvar bit_index = 0; bit_index < 16; bit_index++) begin : g_status_sync
     sync_2ff u_sync (
       .clk      (tck),
@@ -136,8 +141,6 @@ module tap (
       bypass        <= 1'b0;
       control_shift <= 4'd0;
       status_shift  <= 16'd0;
-      bist_request  <= 1'b0;
-      bist_groups   <= 3'd0;
     end else begin
       if (state == CAPTURE_DR) begin
         bypass <= 1'b0;
@@ -156,11 +159,16 @@ module tap (
       end else if (state == SHIFT_DR && status_selected) begin
         status_shift <= {tdi, status_shift[15:1]};
       end
+    end
+  end
 
-      if (state == UPDATE_DR && control_selected) begin
-        bist_request <= control_shift[0];
-        bist_groups  <= control_shift[3:1];
-      end
+  always_ff @(negedge tck or negedge trst_n) begin
+    if (!trst_n) begin
+      bist_request <= 1'b0;
+      bist_groups  <= 3'd0;
+    end else if (state == UPDATE_DR && control_selected) begin
+      bist_request <= control_shift[0];
+      bist_groups  <= control_shift[3:1];
     end
   end
 

@@ -48,6 +48,7 @@ module uhuru_sme
   logic           roi_valid;
   logic           model_valid;
   logic           search_busy;
+  logic           start_hold;
 
   logic           roi_write;
   logic [1:0]     roi_level;
@@ -122,6 +123,7 @@ module uhuru_sme
     .roi_valid       (roi_valid),
     .model_valid     (model_valid),
     .search_busy     (search_busy),
+    .start_hold      (start_hold),
     .roi_write       (roi_write),
     .roi_level       (roi_level),
     .roi_row         (roi_row),
@@ -151,6 +153,7 @@ module uhuru_sme
     .roi_valid    (roi_valid),
     .model_valid  (model_valid),
     .search_busy  (search_busy),
+    .start_hold   (start_hold),
     .roi_write    (roi_write),
     .roi_level    (roi_level),
     .roi_row      (roi_row),
@@ -213,6 +216,7 @@ module uhuru_sme
     .bist_hold    (bist_hold),
     .bist_running (bist_running),
     .bist_done    (bist_done),
+    .bist_fail    (bist_fail),
     .bist_select  (bist_select),
     .bist_enable  (bist_enable),
     .bist_write   (bist_write),
