@@ -60,15 +60,15 @@ Type   Packet          Length in beats
 other  unknown         malformed
 =====  ==============  ===========================================
 
-Every header field is checked before any beat of the packet is written, and
-every data beat is checked against the expected length before it is
-written. A packet that fails a check is malformed. It is discarded up to and
-including its ``tlast`` beat, it is counted in the trailer's malformed count,
-and when it is a model load or an ROI row sent while its store's load is
-open, it clears the valid bit of that store and closes the load (section
-2.5). Beats already written by a short
-packet stay in the store, but the store can only be made valid again by a new
-load.
+Bits that the tables of sections 2 and 3 do not list are ignored. Every
+header field is checked before any beat of the packet is written, and every
+data beat is checked against the expected length before it is written. A
+packet that fails a check is malformed. It is discarded up to and including
+its ``tlast`` beat, it is counted in the trailer's malformed count, and when
+it is a model load or an ROI row sent while its store's load is open, it
+clears the valid bit of that store and closes the load (section 2.5). Beats
+already written by a short packet stay in the store, but the store can only
+be made valid again by a new load.
 
 2.2 Register Write
 ------------------
@@ -175,11 +175,13 @@ because the begin write cleared the valid bit.
 -----------------
 
 ``s_axis_tready`` is low while ``rst_n`` or its synchronized release is
-active. ROI row and model load packets are held at their header beat
-(``s_axis_tready`` low) while a search runs, because they would overwrite
-memory in use. Packets behind a held packet wait with it, so an abort
-written after a held packet takes effect only when the search has ended.
-While BIST runs no packet is accepted. Otherwise every beat is accepted.
+active. An ROI row or model load packet that arrives while a search runs is
+held after its header beat, because it would overwrite memory in use. The
+header is taken, ``s_axis_tready`` is low from the next beat, and the packet
+waits until the search has ended. Packets behind a held packet wait with it,
+so an abort written after a held packet takes effect only when the search
+has ended. ``s_axis_tready`` can also be low for up to two cycles just after
+a START and at the end of a search. While BIST runs no packet is accepted.
 
 3 Registers
 ===========
@@ -275,8 +277,11 @@ Bits     Field            Meaning
 0        DONE             the search ran to its end
 =======  ===============  ===================================================
 
-Bits 62:40 are 0. A refused start gives a lone trailer with its refusal
-bits, and may set several of them.
+Bits 62:40 are 0. A refused start gives a lone trailer with the bit of every
+reason that holds. Each malformed packet is counted once, at the beat that
+fails its check. A packet that fails as a trailer is queued may be counted in
+that trailer or the next, and a packet ahead of a START in the stream is
+counted no later than that START's trailer.
 
 BOUND_USED tells a host that queues its commands in the stream which bound
 setting a search ran with, because the bound changes a search's time and
@@ -398,8 +403,8 @@ START during a search             dropped, START_DROPPED in its trailer
 START while BIST runs             waits in the input stream until BIST ends
 START and BIST request in one     the search starts, BIST waits for its end
 cycle
-ROI or model packet during a      held at its header until the search ends
-search
+ROI or model packet during a      held after its header beat until the
+search                            search ends
 ABORT behind a held packet        waits with the packet, takes effect after
                                   the search has ended (so it is ignored)
 register write during a search    taken, used by the next search, whose
@@ -432,11 +437,11 @@ its release is active, ``s_axis_tready`` and ``m_axis_tvalid`` are low. The TAP
 is not affected.
 
 After the release the input parser discards beats up to and including the
-first beat with ``tlast``, because the front end is not reset with the
-engine and may be in the middle of a packet. The front end should send a
-one-beat null packet after an engine reset. The first beat of the result
-stream after the release is a lone trailer with RESET set and a MALFORMED
-count of 0.
+first beat with ``tlast``, without counting them as malformed, because the
+front end is not reset with the engine and may be in the middle of a packet.
+The front end should send a one-beat null packet after an engine reset. The
+first beat of the result stream after the release is a lone trailer with
+RESET set and a MALFORMED count of 0.
 
 A running BIST is ended by ``rst_n``. The fail and done bits are cleared.
 A new BIST needs the TAP's request to be seen low first.
@@ -456,8 +461,9 @@ sequence. The search and the input and result streams are not affected.
 
 The TAP controller follows IEEE 1149.1 (state machine, instruction register
 and bypass register) with a 4-bit instruction register, whose capture
-value is 0001. Test-Logic-Reset selects BYPASS. The instructions are
-listed below, and every other code selects BYPASS.
+value is 0001. Test-Logic-Reset selects BYPASS and leaves BIST_CONTROL
+unchanged. Only ``trst_n`` or a BIST_CONTROL write clears the request. The
+instructions are listed below, and every other code selects BYPASS.
 
 =====  ============  ====  ===================================================
 Code   Instruction   Bits  Data register
@@ -474,16 +480,18 @@ value. BIST_STATUS captures the core's status at Capture-DR, and Update-DR
 leaves it unchanged.
 
 A BIST starts on a rising REQUEST once the search is idle, the input stream
-is at a packet boundary with ``s_axis_tready`` low and no write is pending. It
-runs March C- on the pyramid banks, then the model banks, then the candidate
-banks, for each group whose bit is set in GROUPS. FAIL bit i belongs to
-pyramid bank i for i from 0 to 7, to model bank i - 8 for i from 8 to 11 and
-to candidate bank i - 12 for i of 12 and 13, numbered as in the
-specification's memory maps. A FAIL bit is set when a read
-of its macro differs from the expected word. DONE is set when the last
-group has finished, and RUNNING is high while BIST runs. FAIL and DONE are
-cleared at the next BIST start. A REQUEST that falls while BIST runs ends
-it, with RUNNING low, DONE clear and FAIL as found so far. A request with
-GROUPS of 0 touches no memory and sets DONE at once. The block has no
-boundary register, and ``tdo`` has no high-impedance state. The whole test takes about 18,000 cycles of
-``clk`` with all three groups.
+is at a packet boundary with ``s_axis_tready`` low and no write is pending.
+It runs March C- on the pyramid banks, then the model banks, then the
+candidate banks, for each group whose bit is set in GROUPS. GROUPS is taken
+at the BIST start, so a later write changes only the next BIST. FAIL bit i
+belongs to pyramid bank i for i from 0 to 7, to model bank i - 8 for i from 8
+to 11 and to candidate bank i - 12 for i of 12 and 13, numbered as in the
+specification's memory maps. A FAIL bit is set when a read of its macro
+differs from the expected word. DONE is set when the last group has finished,
+and RUNNING is high while BIST runs. FAIL and DONE are cleared at the next
+BIST start. A REQUEST that falls before its BIST has started cancels it, and
+one that falls while BIST runs ends it, with RUNNING low, DONE clear and FAIL
+as found so far. A request with GROUPS of 0 is a BIST start all the same and
+clears both valid bits, but it touches no memory and sets DONE at once. The
+block has no boundary register, and ``tdo`` has no high-impedance state. The
+whole test takes about 18,000 cycles of ``clk`` with all three groups.

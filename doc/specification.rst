@@ -359,10 +359,12 @@ the oldest context either has a running job or is complete and retires.
 
 The result FIFO in result_stream has eight entries. The search keeps a credit
 counter that starts at eight, goes down when a beat is pushed and up when a
-beat leaves on ``m_axis``. One credit is always kept for the trailer. A
-level-0 group reserves a credit before its first job issues, and the credit
-is released when the group retires without a result or when its result beat
-is accepted. At most seven level-0 groups are therefore open at once.
+beat leaves on ``m_axis``. A level-0 group reserves a credit before its
+first job issues, and it opens only while the credits exceed the
+reservations by two or more, so at most seven level-0 groups are open at
+once. A group's reservation is released when it retires, a cycle before its
+beat takes the credit, so up to eight result beats can wait, and the trailer
+then takes the credit of the first beat that leaves.
 
 While the host bridge holds ``m_axis_tready`` low, the credits run out and
 new level-0 groups wait, so the search is throttled and no result is lost.
@@ -381,8 +383,9 @@ an unbroken load since its own begin write.
 
 A START while no search runs is checked as Uhuru-SME Interface, section 5.1,
 gives. A START during a search is dropped and sets START_DROPPED in the
-trailer of the running search, and it gets no trailer of its own. ROI and
-model packets are held at their header while a search runs.
+trailer of the running search, and it gets no trailer of its own. An ROI
+row or model load packet that arrives while a search runs is held after its
+header beat until the search has ended.
 
 An ABORT stops the issue of jobs, discards the jobs in flight, the open
 contexts and the candidates not yet written, and ends the packet with a
