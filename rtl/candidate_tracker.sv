@@ -260,8 +260,9 @@ module candidate_tracker
   logic [6:0]                   context_rotation [8];
   logic [2:0]                   context_scale [8];
 
-  // A level-0 group keeps a credit for its result, and one credit is
-  // always left for the trailer.
+  // A level-0 group reserves a credit for its result and opens only while
+  // two credits are free. The reservation is released at retirement, a
+  // cycle before the beat takes its credit.
   assign context_next  = head;
   assign context_ready = (open_count != 4'd8) && ((level != 2'd0) || (credits - reserved >= 4'd2));
 
