@@ -84,11 +84,15 @@ export SPARE_MIN_CELLS   = 10
 
 # The kit's fanout limit of 8 holds on clock nets too, so leaf clusters are
 # eight sinks at most and the root's long wire is buffered. The distance
-# cannot be set below 40 rows (151 um).
+# cannot be set below 40 rows (151 um). At 160 um the tree builder kept it on
+# some placements and dropped it on others, and where it kept it the trunk
+# and the deepest branches took twice the cells and the latest sink came
+# near the 3.0 ns insertion limit, so the distance is set where the builder
+# keeps it.
 export PRE_CTS_TCL          = $(FLOW_SCRIPTS)pre_cts.tcl
 export CTS_CLUSTER_SIZE     = 8
 export CTS_CLUSTER_DIAMETER = 60
-export CTS_BUF_DISTANCE     = 160
+export CTS_BUF_DISTANCE     = 450
 
 # Timing is repaired in the hook, after the constraints are read again
 # with the tree built, so that the port budgets follow the tree.
