@@ -215,7 +215,10 @@ def read_latency(path):
 # The limit holds for the core clock, whose tree balances with the front end
 # and the bridge. The TAP clock is reported but not judged, because its
 # 10 MHz tree is timed by sign-off and is balanced with nothing.
+# Each corner is timed with its own parasitics: the corners' wire
+# capacitance differs, so a file that two corners share is refused.
 def check_latency(files, unit_gates, period):
+    sources = {}
     for corner, path in files:
         name = "insertion " + corner
         try:
@@ -223,6 +226,13 @@ def check_latency(files, unit_gates, period):
         except (OSError, ValueError) as error:
             check(name, False, str(error))
             continue
+        parasitics = re.search(r"extracted (\S+)", source)
+        if parasitics and parasitics.group(1) in sources:
+            check(name, False, "%s reads the parasitics of the %s corner, %s"
+                  % (path, sources[parasitics.group(1)], parasitics.group(1)))
+            continue
+        if parasitics:
+            sources[parasitics.group(1)] = corner
         if period is not None and (timed is None or abs(timed - period) > 0.0005):
             check(name, False, "%s was timed with clk at %s, the grade's period is %.3f ns"
                   % (path, "an unknown period" if timed is None else "%.3f ns" % timed, period))
