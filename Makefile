@@ -297,6 +297,8 @@ $(FINAL_DEF): $(RESULTS)/6_final.gds
 	cp $(RESULTS)/6_final.v    $(FINAL)/$(TOP).v
 	cp $(RESULTS)/6_final.sdc  $(FINAL)/$(TOP).sdc
 	cp $(RESULTS)/6_final.spef $(FINAL)/$(TOP).spef
+	cp $(RESULTS)/6_final_slow.spef $(FINAL)/$(TOP)_slow.spef
+	cp $(RESULTS)/6_final_fast.spef $(FINAL)/$(TOP)_fast.spef
 	cp $(RESULTS)/6_final.gds  $(FINAL)/$(TOP).gds
 	cp $(FLOW_DIR)/reports/$(PLATFORM)/$(TOP)/base/6_corner_timing.rpt $(FINAL)/timing.rpt
 	cp $(RESULTS)/6_final.def  $@
@@ -387,6 +389,8 @@ fill-timing: $(FINAL_DEF)
 	$(call endpoint_slack,corners,$(FILL_DIR)/base/unfilled/6_final.odb,$(FILL_TIMING),unfilled)
 	$(call endpoint_slack,corners,$(RESULTS)/6_final.odb,$(FILL_TIMING),filled)
 	$(MAKE) --no-print-directory check-clock CHECK_SPEF=$(FILL_DIR)/base/unfilled/6_final.spef \
+	  CHECK_SPEF_slow=$(FILL_DIR)/base/unfilled/6_final_slow.spef \
+	  CHECK_SPEF_fast=$(FILL_DIR)/base/unfilled/6_final_fast.spef \
 	  CHECK_OUT=$(FILL_TIMING)/unfilled > $(FILL_TIMING)/unfilled_clock.log
 	$(MAKE) --no-print-directory check-clock CHECK_OUT=$(FILL_TIMING)/filled > $(FILL_TIMING)/filled_clock.log
 	python3 scripts/fill_timing.py $(FILL_TIMING)/endpoints.tsv \
@@ -506,8 +510,7 @@ SIGNOFF_CONFIG_120 := signoff/uhuru_sme_120.toml
 SIGNOFF_CONFIG     := $(SIGNOFF_CONFIG_$(GRADE))
 SIGNOFF_OUT        := $(BUILD)/signoff
 
-.PHONY: cases cases-check bench early signoff signoff-2.0 ci grade-files grade-files-check \
-        eco-files eco-files-check
+.PHONY: cases cases-check bench early signoff ci grade-files grade-files-check
 
 cases:
 	python3 tests/gen_cases.py
@@ -524,14 +527,6 @@ grade-files:
 grade-files-check:
 	python3 scripts/grade_files.py --check
 
-# Design files of the release 2.1 change, written from each grade's design
-# file (scripts/eco_design.py)
-eco-files:
-	python3 scripts/eco_design.py
-
-eco-files-check:
-	python3 scripts/eco_design.py --check
-
 # Testbench on the RTL, with coverage and mutants
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants \
@@ -543,35 +538,23 @@ early: $(PLACED_DEF)
 	  --out $(SIGNOFF_OUT)/early_$(g)$(newline))
 
 # Checks of every landing
-ci: cases-check grade-files-check eco-files-check bench place check-floorplan equivalence early
+ci: cases-check grade-files-check bench place check-floorplan equivalence early
 
-# Release 2.1: the release 2.0 layout, built by the main flow and compared
-# with release 2.0's GDS, then the metal-only change on it with its proof,
-# sign-off of the changed layout with the release bars at each grade in
-# turn, the project's own checks of both grades on it and the hand-off
-# views. Every step runs even when one before it fails. The closure run
-# adds --record to ECO_SIGNOFF_ARGS.
+# A release: the layout from synthesis to the filled GDS, sign-off with the
+# release bars at each grade in turn, because two runs side by side come
+# close to the machine's memory, then the project's own checks of both
+# grades and the hand-off views. Every step runs even when one before it
+# fails. The closure run adds --record to SIGNOFF_ARGS.
+SIGNOFF_ARGS ?= --release
+
 signoff: $(FINAL_DEF) $(FINAL)/$(TOP).png
 	mkdir -p $(SIGNOFF_OUT)
 	status=0; \
-	$(MAKE) --no-print-directory base-release-check || status=1; \
-	$(MAKE) --no-print-directory spare-eco || status=1; \
-	$(MAKE) --no-print-directory spare-eco-signoff || status=1; \
-	$(MAKE) --no-print-directory check-grades CHECK_DESIGN=eco || status=1; \
-	$(MAKE) --no-print-directory handoff HANDOFF_DESIGN=eco || status=1; exit $$status
-
-# Release 2.0's configurations on the main flow's layout, at each grade in
-# turn, because two runs side by side came close to the machine's memory.
-# Its closure run added --record to SIGNOFF_ARGS.
-SIGNOFF_ARGS ?= --release
-
-signoff-2.0: $(FINAL_DEF) $(FINAL)/$(TOP).png
-	mkdir -p $(SIGNOFF_OUT)
-	status=0; \
 	$(foreach g,$(GRADES),signoff run $(SIGNOFF_CONFIG_$(g)) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/full_$(g) \
-	  > $(SIGNOFF_OUT)/full_$(g).log 2>&1 || status=1; echo "sign-off of release 2.0 at $(g) MHz:"; \
+	  > $(SIGNOFF_OUT)/full_$(g).log 2>&1 || status=1; echo "sign-off at $(g) MHz:"; \
 	  cat $(SIGNOFF_OUT)/full_$(g).log; ) \
-	exit $$status
+	$(MAKE) --no-print-directory check-grades || status=1; \
+	$(MAKE) --no-print-directory handoff || status=1; exit $$status
 
 clean::
 	rm -rf $(SIGNOFF_OUT)
@@ -591,4 +574,3 @@ signoff-decks: $(FINAL_DEF)
 
 include checks.mk
 include handoff.mk
-include eco.mk

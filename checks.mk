@@ -16,32 +16,30 @@ CHECKS := $(BUILD)/checks
 #  Design under check
 # ----------------------------------------------------------------------------
 
-# Every check reads the views of release 2.1, the metal-only change on the
-# release 2.0 layout (CHECK_DESIGN=eco), whose netlist runs the patched
-# testbench and cases. CHECK_DESIGN=final points them at the main flow's
-# layout of release 2.0 and the sources of this checkout, and
-# CHECK_DESIGN=placed at the placed design, whose clock, power and IR
-# figures are estimates without a tree or extracted parasitics.
-CHECK_DESIGN ?= eco
+# Every check reads the views of the main flow's final layout
+# (CHECK_DESIGN=final), with the slow and fast corners' own parasitics where
+# a check times a corner. CHECK_DESIGN=placed points them at the placed
+# design, whose clock, power and IR figures are estimates without a tree
+# or extracted parasitics.
+CHECK_DESIGN ?= final
 
 ifeq ($(CHECK_DESIGN),placed)
 CHECK_NETLIST ?= $(FLOW_DIR)/placed/$(TOP).v
 CHECK_DEF     ?= $(FLOW_DIR)/placed/$(TOP).def
 CHECK_SPEF    ?=
-else ifeq ($(CHECK_DESIGN),eco)
-CHECK_NETLIST ?= $(BUILD)/eco/final/$(TOP).v
-CHECK_DEF     ?= $(BUILD)/eco/final/$(TOP).def
-CHECK_SPEF    ?= $(BUILD)/eco/final/$(TOP).spef
 else ifeq ($(CHECK_DESIGN),final)
 CHECK_NETLIST ?= $(FLOW_DIR)/final/$(TOP).v
 CHECK_DEF     ?= $(FLOW_DIR)/final/$(TOP).def
 CHECK_SPEF    ?= $(FLOW_DIR)/final/$(TOP).spef
+CHECK_SPEF_slow    ?= $(FLOW_DIR)/final/$(TOP)_slow.spef
+CHECK_SPEF_typical ?= $(CHECK_SPEF)
+CHECK_SPEF_fast    ?= $(FLOW_DIR)/final/$(TOP)_fast.spef
 else
-$(error CHECK_DESIGN is $(CHECK_DESIGN), not eco, final or placed)
+$(error CHECK_DESIGN is $(CHECK_DESIGN), not final or placed)
 endif
 
-# Testbenches, cases and SRAM models of the checked release
-CHECK_SOURCE := $(if $(filter eco,$(CHECK_DESIGN)),$(BUILD)/eco/source,.)
+# Testbenches, cases and SRAM models of this checkout
+CHECK_SOURCE := .
 
 CHECK_SDC  := constraints/func.sdc
 CHECK_LEFS  = $(TECH_LEF) $(CELL_LEFS)
@@ -69,7 +67,7 @@ check-inputs-changed:
 
 $(CHECK_INPUTS): check-inputs-changed
 	@mkdir -p $(@D)
-	@sha256sum $(wildcard $(CHECK_NETLIST) $(CHECK_DEF) $(CHECK_SPEF)) /dev/null > $@.new
+	@sha256sum $(wildcard $(CHECK_NETLIST) $(CHECK_DEF) $(CHECK_SPEF) $(CHECK_SPEF_slow) $(CHECK_SPEF_fast)) /dev/null > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # $(1) files that must exist
@@ -132,18 +130,19 @@ CORNER_LIBS_fast    := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(
 # gets the gating structure alone.
 CLOCK_CORNERS := $(if $(CHECK_SPEF),slow typical fast)
 
-# One parasitics file serves every corner unless CHECK_SPEF_slow,
-# CHECK_SPEF_typical or CHECK_SPEF_fast names one of its own.
+# Each corner is timed with its own parasitics (CHECK_SPEF_slow,
+# CHECK_SPEF_typical, CHECK_SPEF_fast), and a missing file fails the check.
 # $(1) corner
 define clock_latency
 	$(CHECK_GRADE_ENV) CHECK_LEFS="$(CHECK_LEFS)" CHECK_LIBS="$(CORNER_LIBS_$(1))" CHECK_DEF=$(CHECK_DEF) \
-	CHECK_SDC=$(CHECK_SDC) CHECK_SPEF=$(or $(CHECK_SPEF_$(1)),$(CHECK_SPEF)) CHECK_CORNER=$(1) \
+	CHECK_SDC=$(CHECK_SDC) CHECK_SPEF=$(CHECK_SPEF_$(1)) CHECK_CORNER=$(1) \
 	CHECK_CSV=$(CHECK_OUT)/clock/latency_$(1).csv PLATFORM_DIR=$(PLATFORM_DIR) \
 	  $(call layout_script,scripts/clock_latency.tcl,$(CHECK_OUT)/clock/latency_$(1).log)
 endef
 
 check-clock:
-	$(call require,$(CHECK_NETLIST) $(if $(CLOCK_CORNERS),$(CHECK_DEF) $(CHECK_SPEF)))
+	$(call require,$(CHECK_NETLIST) $(if $(CLOCK_CORNERS),$(CHECK_DEF) \
+	  $(foreach corner,$(CLOCK_CORNERS),$(or $(CHECK_SPEF_$(corner)),no-parasitics-file-for-$(corner)))))
 	rm -rf $(CHECK_OUT)/clock && mkdir -p $(CHECK_OUT)/clock
 	$(foreach corner,$(CLOCK_CORNERS),$(call clock_latency,$(corner))$(newline))
 	python3 scripts/check_clock.py --netlist $(CHECK_NETLIST) --lef $(CHECK_LEFS) \
@@ -166,14 +165,10 @@ SPARE_MAX_DISTANCE ?= 320
 SPARE_AREA_SHARE   ?= 1.0 2.0
 SPARE_GATES        ?= 1 2
 
-# On the changed layout the spares of the change are in use
-CHECK_CHANGES := $(if $(filter eco,$(CHECK_DESIGN)),flow/eco_changes/bound_used.txt)
-
 check-spares:
-	$(call require,$(CHECK_DEF) $(CHECK_CHANGES))
+	$(call require,$(CHECK_DEF))
 	python3 scripts/check_spares.py --def $(CHECK_DEF) --lef $(CELL_LEFS) \
-	  --max-distance $(SPARE_MAX_DISTANCE) --area-share $(SPARE_AREA_SHARE) --gates $(SPARE_GATES) \
-	  $(if $(CHECK_CHANGES),--changes $(CHECK_CHANGES))
+	  --max-distance $(SPARE_MAX_DISTANCE) --area-share $(SPARE_AREA_SHARE) --gates $(SPARE_GATES)
 
 # ----------------------------------------------------------------------------
 #  Timing with fill
@@ -185,7 +180,7 @@ check-spares:
 # to the margins of the specification (FILL_SETUP_MARGIN, FILL_HOLD_MARGIN).
 # The Makefile's mode_slack takes the period from the environment, so the
 # grade's period is put in front of each of its sessions.
-CHECK_FILL_DB := $(if $(filter eco,$(CHECK_DESIGN)),$(dir $(RESULTS))spare_eco,$(RESULTS))/6_final.odb
+CHECK_FILL_DB := $(RESULTS)/6_final.odb
 
 check-fill-timing:
 	$(call require,$(CHECK_FILL_DB) $(CHECK_FILL_DB:.odb=_slow.spef) $(CHECK_FILL_DB:.odb=_fast.spef))

@@ -17,25 +17,13 @@ HANDOFF_WORK  := $(BUILD)/handoff_work
 HANDOFF_STAMP := $(HANDOFF_WORK)/stamps
 HANDOFF_PORTS := $(HANDOFF_WORK)/ports
 
-# The views are of release 2.1, the metal-only change on the release 2.0
-# layout, proven against the patched RTL. HANDOFF_DESIGN=final writes them
-# of the main flow's layout and the RTL of this checkout.
-HANDOFF_DESIGN ?= eco
-
-ifeq ($(HANDOFF_DESIGN),eco)
-HANDOFF_FINAL  := $(BUILD)/eco/final
-HANDOFF_RTL     = $(ECO_RTL)
-HANDOFF_STAGES  = $(ECO_SYNTH_DIR)/stages
-else ifeq ($(HANDOFF_DESIGN),final)
-HANDOFF_FINAL  := $(FLOW_DIR)/final
-HANDOFF_RTL     = $(RTL)
-HANDOFF_STAGES  = $(SYNTH_DIR)/stages
-else
-$(error HANDOFF_DESIGN is $(HANDOFF_DESIGN), not eco or final)
-endif
-
-HANDOFF_RELEASE_eco   := release 2.1, the metal-only change on the layout of release 2.0
-HANDOFF_RELEASE_final := the main flow's layout, release 2.0
+# The views are of the main flow's final layout and the RTL of this
+# checkout, release 2.2.
+HANDOFF_DESIGN  := final
+HANDOFF_FINAL   := $(FLOW_DIR)/final
+HANDOFF_RTL      = $(RTL)
+HANDOFF_STAGES   = $(SYNTH_DIR)/stages
+HANDOFF_RELEASE := release 2.2, the main flow's layout
 
 HANDOFF_DEF     := $(HANDOFF_FINAL)/$(TOP).def
 HANDOFF_CORNERS := slow typ fast
@@ -317,16 +305,12 @@ $(HANDOFF)/$(TOP)_%.lib: $(HANDOFF)/$(TOP)_%.spef $(HANDOFF_MODEL_SDC) $(HANDOFF
 
 HANDOFF_SPARES := $(HANDOFF)/spares.csv
 HANDOFF_SPARE_SETTINGS = $(CELL_LEFS) $(SPARE_MAX_DISTANCE) $(SPARE_AREA_SHARE) $(SPARE_GATES)
-# The map marks the spares that the change took into use
-HANDOFF_CHANGES := $(if $(filter eco,$(HANDOFF_DESIGN)),flow/eco_changes/bound_used.txt)
-
-$(eval $(call handoff_stamp,spares,$(HANDOFF_DEF) scripts/check_spares.py $(HANDOFF_CHANGES),HANDOFF_SPARE_SETTINGS))
+$(eval $(call handoff_stamp,spares,$(HANDOFF_DEF) scripts/check_spares.py,HANDOFF_SPARE_SETTINGS))
 
 $(HANDOFF_SPARES): $(HANDOFF_STAMP)/spares.sum
 	$(open_handoff)
 	python3 scripts/check_spares.py --def $(HANDOFF_DEF) --lef $(CELL_LEFS) --map $@ \
 	  --max-distance $(SPARE_MAX_DISTANCE) --area-share $(SPARE_AREA_SHARE) --gates $(SPARE_GATES) \
-	  $(if $(HANDOFF_CHANGES),--changes $(HANDOFF_CHANGES)) \
 	  > $(HANDOFF_WORK)/spares.log || { cat $(HANDOFF_WORK)/spares.log; rm -f $@; exit 1; }
 	tail -2 $(HANDOFF_WORK)/spares.log
 
@@ -513,7 +497,7 @@ $(HANDOFF)/MANIFEST: $(HANDOFF_CHECKS) $(HANDOFF_FILES) $(HANDOFF_STAMP)/commit.
 	  echo "$(HANDOFF) holds the files above, which are no view of this hand-off: remove them"; exit 1; fi
 	{ echo "$(TOP) hand-off views"; \
 	  echo "commit $(strip $(HANDOFF_COMMIT))"; \
-	  echo "layout: $(HANDOFF_RELEASE_$(HANDOFF_DESIGN))"; \
+	  echo "layout: $(HANDOFF_RELEASE)"; \
 	  $(foreach g,$(HANDOFF_GRADES),echo "grade $(g) MHz: clk period $(GRADE_PERIOD_$(g)) ns," \
 	    "constraints sdc/$(g)/ with the timing models and sdc/$(g)/CORNER/ with the netlist and that corner's SPEF," \
 	    "figures power_$(g).csv and taps_$(g).csv";) \
