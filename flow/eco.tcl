@@ -80,7 +80,8 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
-if { [sta::max_slew_violation_count] > 0 || [sta::max_fanout_violation_count] > 0 } {
+if { [sta::max_slew_violation_count] > 0 || [sta::max_fanout_violation_count] > 0
+     || [sta::max_capacitance_violation_count] > 0 } {
   repair_design
 }
 repair_timing -setup -hold -setup_margin $setup_target -hold_margin $hold_target -verbose
