@@ -181,7 +181,11 @@ header is taken, ``s_axis_tready`` is low from the next beat, and the packet
 waits until the search has ended. Packets behind a held packet wait with it,
 so an abort written after a held packet takes effect only when the search
 has ended. ``s_axis_tready`` can also be low for up to two cycles just after
-a START and at the end of a search. While BIST runs no packet is accepted.
+a START and at the end of a search. A refused start whose lone trailer finds
+the result FIFO full is handled as a search until that trailer is queued. A
+ROI row or model load packet behind it is held as above, and so is a START,
+because every START needs a search or a lone trailer of its own. While BIST
+runs no packet is accepted.
 
 3 Registers
 ===========
@@ -356,6 +360,8 @@ The search starts at level 2. Its jobs run row by row (y from 0), within a
 row block by block (x0 = 8b from 0), and within a block pose by pose (p from
 0). The best position and pose of each block over all its jobs, if any
 passes, is written as a level-2 candidate (x, y, rotation, scale, score).
+With ROI_SIZE at its reset value of 0 the level has no row, and the search
+ends with DONE and zero counts.
 
 5.5 Refinement
 --------------
@@ -400,9 +406,21 @@ or resource.
 Case                              Outcome
 ================================  ============================================
 START during a search             dropped, START_DROPPED in its trailer
+START while a refused start's     held in the input stream
+trailer waits for room in the     (``s_axis_tready`` low) until that trailer
+result FIFO                       is queued
+START or ABORT as a search ends   either the START is dropped with
+                                  START_DROPPED or it begins a new search,
+                                  and either the ABORT gives ABORTED or it is
+                                  ignored and the trailer shows DONE. The
+                                  trailer shows which.
 START while BIST runs             waits in the input stream until BIST ends
-START and BIST request in one     the search starts, BIST waits for its end
-cycle
+START near a BIST request         a START offered within five ``clk`` cycles
+                                  after the falling ``tck`` edge of the
+                                  Update-DR that sets REQUEST may run before
+                                  or after the BIST. An earlier START runs
+                                  first, and a later one waits for the BIST
+                                  to end.
 ROI or model packet during a      held after its header beat until the
 search                            search ends
 ABORT behind a held packet        waits with the packet, takes effect after
@@ -475,8 +493,9 @@ Code   Instruction   Bits  Data register
 =====  ============  ====  ===================================================
 
 Data registers shift from ``tdi`` into the most significant bit and out of bit
-0 to ``tdo``. BIST_CONTROL is written at Update-DR and captures its current
-value. BIST_STATUS captures the core's status at Capture-DR, and Update-DR
+0 to ``tdo``. BIST_CONTROL and the instruction register are loaded on the
+falling ``tck`` edge in Update-DR and Update-IR, so ``tck`` may stop low after
+them. BIST_CONTROL captures its current value. BIST_STATUS captures the core's status at Capture-DR, and Update-DR
 leaves it unchanged.
 
 A BIST starts on a rising REQUEST once the search is idle, the input stream
@@ -487,11 +506,18 @@ at the BIST start, so a later write changes only the next BIST. FAIL bit i
 belongs to pyramid bank i for i from 0 to 7, to model bank i - 8 for i from 8
 to 11 and to candidate bank i - 12 for i of 12 and 13, numbered as in the
 specification's memory maps. A FAIL bit is set when a read of its macro
-differs from the expected word. DONE is set when the last group has finished,
-and RUNNING is high while BIST runs. FAIL and DONE are cleared at the next
-BIST start. A REQUEST that falls before its BIST has started cancels it, and
-one that falls while BIST runs ends it, with RUNNING low, DONE clear and FAIL
-as found so far. A request with GROUPS of 0 is a BIST start all the same and
-clears both valid bits, but it touches no memory and sets DONE at once. The
+differs from the expected word. RUNNING is high while BIST runs, and FAIL
+and DONE are cleared at the BIST start. DONE is set when the last group has
+finished, at least one ``clk`` cycle after the last FAIL update and one before
+RUNNING falls. A REQUEST that falls before its BIST has started cancels it,
+and one that falls while BIST runs ends it, with RUNNING low, DONE clear and
+FAIL as found so far. A host therefore knows that its BIST has ended when a
+capture shows RUNNING low after an earlier one has shown it high. DONE then
+tells whether it finished, with the final FAIL bits, or was ended by REQUEST,
+``trst_n`` or ``rst_n``. Until RUNNING has been seen high, DONE and FAIL may
+still be those of an earlier BIST. A request with GROUPS of 0 is a BIST start
+all the same and clears both valid bits, but it touches no memory and sets
+DONE and ends within five cycles of its start, usually between two
+captures. The
 block has no boundary register, and ``tdo`` has no high-impedance state. The
 whole test takes about 18,000 cycles of ``clk`` with all three groups.
