@@ -714,6 +714,12 @@ def self_test():
         + [write(COMMAND, START)]),
            [RESET, DONE, DONE | BOUND_USED])
 
+    # ROI_SIZE at its reset value, committed, leaves the top level no row
+    empty = [(1, 0), write(COMMAND, ROI_BEGIN | ROI_COMMIT)] + model_load()
+    empty += [write(POSE_SHAPE, 0x101)] + [write(a, 1) for a in LEVEL_POSES + THRESHOLD]
+    expect("empty ROI", run(empty + [write(COMMAND, START)]).output,
+           [(1, TRAILER | RESET), (1, TRAILER | DONE)])
+
     for failure in failures:
         print("FAIL " + failure)
     print("self-test %s (%d failures)" % ("passed" if not failures else "failed", len(failures)))

@@ -704,7 +704,7 @@ def case_errors():
     return stream, check
 
 
-def small_setup(rng, stream, roi=(4, 16), part=(2, 3), bound=True, load_roi=True):
+def small_setup(rng, stream, roi=(4, 16), part=(2, 3), bound=True, load_roi=True, size=True):
     """A small ROI with one part, its model and registers."""
     scene = Scene(*roi)
     poses = [[box_pose(rng, 8, 4, 16) for rotation in range(2)] for level in range(3)]
@@ -712,7 +712,8 @@ def small_setup(rng, stream, roi=(4, 16), part=(2, 3), bound=True, load_roi=True
         scene.plant(level, poses[level][1], part[0] >> level, part[1] >> level)
     scene.fill(rng, 0.7)
     packed = [[pack_pose(points) for points in level_poses] for level_poses in poses]
-    stream.roi_size(*roi)
+    if size:
+        stream.roi_size(*roi)
     if load_roi:
         stream.load_scene(scene)
     stream.load_model(pose_table(packed, [0, 8, 16]))
@@ -1210,6 +1211,65 @@ def case_bound_queued():
     return stream, check
 
 
+def case_roi_empty():
+    rng = random.Random(123)
+    stream = Stream()
+    scene = small_setup(rng, stream, part=SMALL_PART, bound=False, load_roi=False, size=False)
+
+    # ROI_SIZE at its reset value, so the top level has no row
+    stream.command(model.ROI_BEGIN | model.ROI_COMMIT)
+    stream.command(model.START)
+    stream.barrier()
+    stream.roi_size(4, 16)
+    stream.load_scene(scene)
+    stream.command(model.START)
+
+    def check(engine):
+        empty, record = engine.records
+        require(not any(empty.outcome.jobs), "jobs on an empty ROI")
+        require(empty.trailer == model.TRAILER | DONE, "empty ROI trailer %016X" % empty.trailer)
+        require(result_keys(record) == [SMALL_PART + (1, 0, 1024)],
+                "results %s" % result_keys(record))
+        return require_statuses(engine, [DONE, DONE])
+
+    return stream, check
+
+
+def case_refused_queue():
+    rng = random.Random(124)
+    parts = [(0, 0), (32, 0), (64, 0), (96, 0), (0, 16), (32, 16)]
+    scene = Scene(16, 32)
+    poses = [[box_pose(rng, 8, 4, 16) for rotation in range(2)] for level in range(3)]
+    for x, y in parts:
+        for level in range(model.LEVELS):
+            scene.plant(level, poses[level][1], x >> level, y >> level)
+    scene.fill(rng, 0.7)
+    packed = [[pack_pose(points) for points in level_poses] for level_poses in poses]
+
+    stream = Stream()
+    stream.roi_size(16, 32)
+    stream.load_scene(scene)
+    stream.load_model(pose_table(packed, [0, 8, 16]))
+    stream.configure(2, 1, [(4, 0), (4, 8), (4, 16)], [700] * 3, bound=False)
+    stream.command(model.START)
+    stream.barrier()
+
+    # Twelve refused starts, more than the result FIFO holds beside the packet
+    stream.write(model.POSE_SHAPE, 0)
+    for count in range(12):
+        stream.command(model.START)
+    stream.write(model.POSE_SHAPE, 2 | (1 << 8))
+    stream.command(model.START)
+
+    def check(engine):
+        wanted = [(x, y, 1, 0, 1024) for x, y in parts]
+        for record in searches(engine):
+            require(result_keys(record) == wanted, "results %s" % result_keys(record))
+        return require_statuses(engine, [DONE] + [model.REFUSED_POSES] * 12 + [DONE])
+
+    return stream, check
+
+
 CASES = [
     ("workload", case_workload),
     ("roi_load", case_roi_load),
@@ -1234,6 +1294,8 @@ CASES = [
     ("bound_queued", case_bound_queued),
     ("bound_refused", case_bound_refused),
     ("bound_reset", case_bound_reset),
+    ("roi_empty", case_roi_empty),
+    ("refused_queue", case_refused_queue),
 ]
 
 
