@@ -383,9 +383,18 @@ an unbroken load since its own begin write.
 
 A START while no search runs is checked as Uhuru-SME Interface, section 5.1,
 gives. A START during a search is dropped and sets START_DROPPED in the
-trailer of the running search, and it gets no trailer of its own. An ROI
-row or model load packet that arrives while a search runs is held after its
-header beat until the search has ended.
+trailer of the running search, and it gets no trailer of its own. That
+holds for a START in the cycle in which the trailer is queued too, since the
+trailer's START_DROPPED takes the START of that cycle. A search whose
+snapshot has ROI_WORDS or ROI_ROWS of 0, the reset value, has no job and
+ends with DONE after its start check. An ROI row or model load packet that
+arrives while a search runs is held after its header beat until the search
+has ended.
+
+The ingest holds a beat that writes COMMAND with START until the START
+before it has reached the sequencer, and while a refused start's trailer
+waits for a credit (Uhuru-SME Interface, section 2.6), since the sequencer
+would otherwise take that START as one dropped by a search.
 
 An ABORT stops the issue of jobs, discards the jobs in flight, the open
 contexts and the candidates not yet written, and ends the packet with a
@@ -420,9 +429,15 @@ nearest that the PDK provides.
 Only the BIST control and status cross between the two clocks, and every
 bit passes through its own two-flop synchronizer. REQUEST and GROUPS go into
 ``clk``, and the controller acts on a rising REQUEST one cycle after it is
-seen, so that GROUPS has settled. FAIL, DONE and RUNNING go into ``tck``.
-DONE is set only after the last FAIL update, so a capture that shows DONE
-also shows the final FAIL bits.
+seen, so that GROUPS has settled. The TAP loads REQUEST and GROUPS on the
+falling ``tck`` edge in Update-DR. FAIL, DONE and RUNNING go into ``tck``,
+and the controller changes them a ``clk`` cycle apart. FAIL is cleared at
+least a cycle before DONE can rise, DONE is set a cycle after the last FAIL
+update, and RUNNING falls a cycle after DONE. The 16 paths into the first
+stages differ by less than 0.1 ns at the slow corner (run r19), far less
+than a cycle, so a capture that shows DONE, or RUNNING low after a BIST,
+also shows the final FAIL bits. Two assertions in the controller hold this
+order.
 
 6.2 Resets
 ----------
@@ -488,11 +503,12 @@ placement. The model SRAMs' clocks are advanced, by up to 0.7 ns, because
 their read is the longest path (section 9.1), and the result stream's
 gate is clocked up to 0.15 ns late (section 12.3). One tree serves both
 grades, but the tree builder times the data paths, so the tree that it
-builds depends on the period that it is given and on the placement. On the
-release 2.0 layout, placed and built at 8.333 ns, it kept its 160 um buffer
-distance, which it had dropped on release 1.2's, and the latest sink came
-0.46 ns later (2.895 against 2.437 ns, run r18). The next all-layer release
-sets the distance to 450 um (run r18).
+builds depends on the period that it is given and on the placement. With a
+buffer distance of 160 um it kept the distance on some placements and
+dropped it on others, and the tree was up to 0.46 ns longer where it kept
+it (run r18), so the flow gives it 450 um, which it keeps. The clock check
+times each corner with that corner's own parasitics, the slow corner's with
+1.12 times the nominal wire capacitance.
 
 6.5 Timing Exceptions
 ---------------------
@@ -550,8 +566,11 @@ named are those of section 10.2.
      - 16
      - BIST_STATUS (14 FAIL bits, DONE, RUNNING) into ``tck``, one two-flop
        synchronizer a bit. The bound keeps the path to the first stage from
-       growing into its settling time. FAIL and DONE are static once RUNNING
-       has fallen, when the status is read (runs bist and bist_faults).
+       growing into its settling time. The controller sets DONE and the
+       final FAIL bits a cycle before RUNNING falls and clears FAIL a cycle
+       before DONE rises, so FAIL and DONE are static once RUNNING has
+       fallen, when the status is read (assertions in the controller, runs
+       bist and bist_faults).
    * - set_false_path -hold -from clk -to tck
      - 16
      - 16
@@ -1107,19 +1126,15 @@ every mode at the slow and fast corners with extracted parasitics and 5% OCV,
 port budgets, slew, capacitance and fanout, placement, routing, antennas,
 the power grid, static IR drop, DRC and LVS. The limits are those of this
 specification and are kept in the sign-off configuration of each speed
-grade (section 12.1). The metal-only ECO stage has a configuration of its
-own at each grade, which adds a frozen table against the released layout
-and goals of no cell added, removed, resized or moved, and which judges
-release 2.1 with the design files of its patched sources (section 13).
+grade (section 12.1).
 
 10.4 Project Scripts
 --------------------
 
 The checks below are not made by the sign-off command and are the project's
 own scripts, each a make target. Each was seen to fail on a broken input.
-They read the layout of release 2.1 (section 13) and the patched
-testbench, or release 2.0's layout and this checkout's sources with
-``CHECK_DESIGN=final``. The checks of the final design run at one speed grade at a time
+They read the final layout and this checkout's sources. The checks of the
+final design run at one speed grade at a time
 (``make check-own GRADE=103`` or ``GRADE=120``, both with ``make
 check-grades``), timing with the grade's constraints and simulating at its
 clock period, and each fails on a result of another period.
@@ -1136,42 +1151,19 @@ check-mbist    final-netlist BIST     BIST of all 14 macros from the TAP, fault
 check-power    power                  idle, ROI load and full load from
                                       testbench activity against section 9.2,
                                       and no SRAM access that goes unused
-check-clock    clock tree             insertion delay at every corner and the
-                                      share of gated flops, against section 6
+check-clock    clock tree             insertion delay at every corner, each
+                                      with its own parasitics, and the share
+                                      of gated flops, against section 6
 check-ir       IR and taps            drop at 1.25 times full load and the
                                       current through each tap
 check-outline  outline                outline ratio and utilization
 check-spares   spare cells            count by kind, each group's mix, ties and
                                       open outputs, area share and the largest
-                                      distance to a group, against section 8.6,
-                                      and for the spares that a change file
-                                      takes into use, every input on a signal
-                                      net and a loaded output
+                                      distance to a group, against section 8.6
 check-fill-    timing with fill       worst setup at the slow corner and hold
 timing                                at the fast corner of every mode with the
                                       layout tool's extraction, which counts
                                       the fill, against 0.2 and 0.03 ns
-spare-eco      metal-only change      the change rules, the changed GDS's
-                                      Activ fill, which the database lacks,
-                                      equal to the released GDS's, the
-                                      changed netlist equal to the patched
-                                      RTL and every mode's slack with fill at
-                                      both grades (Uhuru-SME Integration
-                                      Notes, section 7.3). The rest of the
-                                      change is judged by sign-off
-                                      (``make spare-eco-signoff``)
-base-release-  release 2.0 layout     the main flow's GDS equal byte for byte
-check                                 to release 2.0's
-eco-bench-2-0  release 2.0 bench      the locked testbench and cases on the
-                                      changed netlist, which must fail on
-                                      trailer bit 7 in some run and give a
-                                      verdict in every run
-eco-bench-     release 2.1 bench      the patched testbench and cases on
-unpatched                             release 2.0's RTL, held as
-                                      eco-bench-2-0
-eco-files-     ECO design files       design_eco.json and design_eco_120.json
-check                                 as scripts/eco_design.py writes them,
-                                      run in CI
 grade-files-   grade files            the 120 MHz limits and design file equal
 check                                 to the 103 MHz ones but for the period of
                                       clk and the crossing bound, run in CI
@@ -1189,10 +1181,10 @@ remaining work is in the layout. The outline is fixed with it at a core of
 2,885.76 x 2,060.10 um (section 8.1). A later RTL change needs a reason from
 a report, a review or a failing test, written in its commit.
 
-The RTL stays frozen at that commit for the 120 MHz grade (section 12),
-which closed on the layout alone (run r17). The change of release 2.1
-(section 13) is a patch that make applies to a copy, so rtl/ in the
-checkout stays that of release 2.0.
+The 120 MHz grade (section 12) closed on the layout alone (run r17).
+Release 2.2 (section 13) changes the RTL for trailer bit 7 and for five
+defects that tests at the ports found, each with its reason in its commit,
+and is laid out anew from synthesis.
 
 12 Speed Grades
 ===============
@@ -1275,77 +1267,24 @@ the worst paths and sign-off's extraction leaves the fill out. The own
 check of the timing with fill (``make check-own GRADE=120``) holds the
 filled layout to the margins of section 12.2 in every mode.
 
-13 Release 2.1
-==============
+13 Releases
+===========
 
-13.1 Change
------------
+Each release below is a commit whose ``make signoff`` builds and signs
+off the layout named. Release 2.1 was a change of the metal layers alone on
+release 2.0's layout, made on five spare cells. Its patches, change file,
+configurations and make targets stay in the tree (eco/, eco.mk,
+flow/eco_changes, signoff/uhuru_sme_eco*.toml, design_eco*.json) and run at
+its commit, and they are no longer part of the build.
 
-Release 2.1 sets trailer bit 7, which is 0 in release 2.0, to BOUND_USED:
-the BOUND_ENABLE that a search took at its start, on a trailer with DONE
-or ABORTED, and 0 on a refused start's trailer and on the RESET trailer
-(Uhuru-SME Interface, section 4.3). A host that queues SEARCH_CONTROL
-writes in the stream can then tell which setting each logged search ran
-with. The bound changes a search's time and power, never its results.
-
-13.2 Procedure
---------------
-
-The base layers of release 2.0 are fixed, so the change is made on the
-spare cells in metal alone. The RTL, model, testbench, cases and flow
-scripts of release 2.0 stay as they are, and make still rebuilds the
-release 2.0 layout with a GDS equal byte for byte to the release's
-(eco/release_2_0.sha256). The change to the RTL (eco/rtl.patch) and to the
-model, testbench and directed cases (eco/bench.patch) is applied by make
-to a copy in the build folder, where the model writes the cases again.
-The patched RTL is synthesized on its own, so that sign-off compares the
-changed layout with it.
-
-The change itself is a list of edits (flow/eco_changes/bound_used.txt)
-that the ECO stage applies to the release 2.0 database (Uhuru-SME
-Integration Notes, section 7.3). It reconnects spares, adds, removes,
-resizes and moves no cell, routes the touched nets again and fills and
-streams the layout as the release. Each grade has its own sign-off
-configuration of the change, with the grade's limits, a design file that
-names the patched copy, and a frozen table against the release 2.0
-database.
-
-=======  ==============================  ===================  ==================
-Grade    Configuration                   Design file          Limits
-=======  ==============================  ===================  ==================
-103 MHz  signoff/uhuru_sme_eco.toml      design_eco.json      as section 12.1
-120 MHz  signoff/uhuru_sme_eco_120.toml  design_eco_120.json  as section 12.1
-=======  ==============================  ===================  ==================
-
-The design files are written from each grade's design file by
-scripts/eco_design.py, and ``make eco-files-check`` fails on any other
-difference. The targets are those of sections 9 and 12.2.
-
-13.3 Logic
-----------
-
-In release 2.0 the candidate tracker's result register bit 7
-(``result_data[7]``) takes bit 7 of the retired result beat and 0 on a
-trailer, through one AND2 of the retire condition. The change puts a MUX2
-in front of that register, which selects the snapshot register
-``settings[157]`` (BOUND_ENABLE, taken at the START) on a trailer of a
-search that ran, and the AND2's output otherwise. The select is built from
-two nets of the trailer status: ``_11411_`` (search not idle and no beat
-retiring) and ``_11412_`` (neither aborted nor refused). The table lists
-the spares used.
-
-===================  ======  ================================================
-Spare                Group   Function
-===================  ======  ================================================
-spare_g15_nor2_0     15      refused: not (_11412_ or aborted)
-spare_g15_buf_0      15      repeats settings[157] toward group 16
-spare_g16_inv_0      16      idle or retiring: not _11411_
-spare_g16_nor2_0     16      select: _11411_ and not refused
-spare_g16_mux2_0     16      result_data[7] input: the setting on select
-===================  ======  ================================================
-
-The level copy of BOUND_ENABLE in the sequencer is not used, because a
-search aborted in its start check never loads it (Uhuru-SME Design Review,
-finding E2). The snapshot register has no reset, but the select is low
-while the sequencer is idle, so an unknown snapshot never reaches the
-result stream.
+=======  =======  ===============================  =========================================
+Release  Commit   Layout                           Change at the ports
+=======  =======  ===============================  =========================================
+2.0      7a293ae  all layers, closed at 120 MHz    the 120 MHz grade
+2.1      dbcee99  release 2.0's, metal layers      trailer bit 7 is BOUND_USED
+                  changed on five spares
+2.2      (r19)    all layers, closed at 120 MHz    no START lost at a search's end or behind
+                                                   a refused start, a search on ROI_SIZE 0
+                                                   ends, BIST status order, TAP updates on
+                                                   the falling ``tck`` edge
+=======  =======  ===============================  =========================================
