@@ -1080,32 +1080,39 @@ idle          clock running after a load with no traffic, gives the idle activit
 roi_load      one ROI beat every cycle with the engines waiting, gives the ROI
               load activity
 bound         bound on, results equal to the bound-off reference, directed
-              cases ``block_order`` and ``start_drop``. No assertion checks
-              the SRAM enables of a stopped job, which the bench cannot see;
-              unused reads are counted by the power check (section 10.4)
+              cases ``block_order`` and ``start_drop``, a second START swept
+              across a search's trailer, after an ABORT and with
+              ``m_axis_tready`` toggling, each leaving START_DROPPED or a
+              second search. No assertion checks the SRAM enables of a
+              stopped job, which the bench cannot see; unused reads are
+              counted by the power check (section 10.4)
 refine        parts at pose 0, at the last rotation and scale and at the ROI
               corners, directed cases ``largest_pose`` and ``many_candidates``
               (more passing jobs than candidate entries)
 backpressure  ``m_axis_tready`` held low for long spells, every result kept and
-              in block order
+              in block order, directed case ``refused_queue`` (twelve refused
+              starts behind a full result FIFO, then a search)
 reset_core    ``rst_n`` in mid-packet on each stream and during BIST, a
               transfer in the first cycle after the release, directed case
               ``after_reset``
 reset_tap     ``trst_n`` in mid-shift and during BIST, with ``tms`` sequences
-              from the first rising ``tck`` after the release
+              from the first rising ``tck`` after the release, and a BIST
+              request with ``tck`` stopped low after Update-DR
 bist          all groups and group masks, a start during BIST, BIST during a
               load, a start and a request in one cycle, ``rst_n`` after a
-              finished BIST, and an assertion on the guard cycles
+              finished BIST, a BIST ended by a falling REQUEST, and the
+              controller's assertions on the guard cycles and on the order
+              of FAIL, DONE and RUNNING
 errors        long, short and unknown packets, illegal register values, a
               rejected model entry, refused starts, a start after BIST,
               directed cases ``load_interrupt``, ``abort``, ``entry_rows``
-              (a clash for each pair of points) and ``register_writes``
+              (a clash for each pair of points) and ``register_writes``, a
+              search on ROI_SIZE 0 and case ``roi_empty``
 bist_faults   two runs with a stuck data bit in SRAM models of chosen banks,
               each group's BIST setting exactly the expected FAIL bits
 ============  ===================================================================
 
-In release 2.1 (section 13) the bound run also plays the directed cases of
-the trailer's bit 7 (``bound_done``, ``bound_abort``, ``bound_drop``,
+The bound run also plays the directed cases of the trailer's bit 7 (``bound_done``, ``bound_abort``, ``bound_drop``,
 ``bound_at_start``, ``bound_queued``, ``bound_refused`` and
 ``bound_reset``), a trailer held at the port, an ABORT swept from the
 START to past the trailer and ``rst_n`` swept across it, and every trailer
