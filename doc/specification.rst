@@ -1290,7 +1290,7 @@ Release  Commit   Layout                           Change at the ports
 2.0      7a293ae  all layers, closed at 120 MHz    the 120 MHz grade
 2.1      dbcee99  release 2.0's, metal layers      trailer bit 7 is BOUND_USED
                   changed on five spares
-2.2      (r19)    all layers, closed at 120 MHz    no START lost at a search's end or behind
+2.2      3f72acd  all layers, closed at 120 MHz    no START lost at a search's end or behind
                                                    a refused start, a search on ROI_SIZE 0
                                                    ends, BIST status order, TAP updates on
                                                    the falling ``tck`` edge
