@@ -185,7 +185,7 @@ a START and at the end of a search. A refused start whose lone trailer finds
 the result FIFO full is handled as a search until that trailer is queued. A
 ROI row or model load packet behind it is held as above, and so is a START,
 because every START needs a search or a lone trailer of its own. While BIST
-runs no packet is accepted.
+runs no packet is accepted. Otherwise every beat is accepted.
 
 3 Registers
 ===========
