@@ -54,6 +54,10 @@ r18    dbcee99     release 2.1, 120     +0.472    0.000     +0.089  --        0 
 r18    dbcee99     release 2.1, 103     +1.847    0.000     +0.089  --        0      818,717 um2
 r19    3f72acd     release 2.2, 120     +0.329    0.000     +0.087  --        0      805,205 um2
 r19    3f72acd     release 2.2, 103     +1.704    0.000     +0.087  --        0      805,205 um2
+r20    3f72acd     release 2.2 again,   +0.329    0.000     +0.087  --        0      805,205 um2
+                   120
+r20    3f72acd     release 2.2 again,   +1.704    0.000     +0.087  --        0      805,205 um2
+                   103
 =====  ==========  ===================  ========  ========  ======  ========  =====  ===========
 
 The records are r01_first_synthesis.rst, r02_bench_integration.rst,
@@ -61,7 +65,8 @@ r03_placed_trial.rst, r04_mutants.rst, r05_first_full_pass.rst,
 r06_signoff.rst, r07_mutants.rst, r08_handoff.rst, r09_closure.rst,
 r10_extra_drc.rst, r11_release.rst, r12_closing.rst,
 r13_wide_fillers.rst, r14_fill_trial.rst, r15_spare_eco.rst,
-r16_release_1_2.rst, r17_release_2_0.rst, r18_release_2_1.rst and r19_release_2_2.rst. From r05 on, slack
+r16_release_1_2.rst, r17_release_2_0.rst, r18_release_2_1.rst,
+r19_release_2_2.rst and r20_release_2_2_figures.rst. From r05 on, slack
 is sign-off's, with extracted parasitics and propagated clocks, except for
 the two attempts of r17, whose slack is the flow's final report of the
 layout without fill. Sign-off's
