@@ -29,20 +29,17 @@ One layout serves two speed grades of ``clk``, 103 MHz (9.708 ns) and
 120 MHz (8.333 ns). The layout is closed at 120 MHz and signed off at both
 grades (section 3.3).
 
-Release 2.1 is release 2.0's layout with one metal-only change on five
-spare cells (section 7.3). It sets trailer bit 7 to BOUND_USED (Uhuru-SME
-Interface, section 4.3), which release 2.0 gives as 0. The pins, the
-outline, the abstract, the power grid and the supply taps are unchanged,
-and so are the layers below Metal1, TopMetal1 and TopMetal2.
-A chip that reads bit 7 as 0 must take release 2.1's value, or mask it.
+Release 2.2 is laid out anew from synthesis. Its trailer bit 7 is
+BOUND_USED (Uhuru-SME Interface, section 4.3), where release 2.0 gives 0,
+so a chip that reads bit 7 as 0 must take the new value or mask it. The
+outline, the pins and the supply taps are placed as in releases 2.0 and
+2.1, and the cells, the clock tree, the wiring and the fill are new.
 
-Measured figures come from run r17, which holds the sign-off run of each
-grade, the project's own checks at both grades and the hand-off of release
-2.0, unless a section names another run. The changed layout of release 2.1
-(run r18) gives the same figures to the last digit shown, unless a section
-gives its own. The corners are slow (1.08 V,
-125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C). Figures without a
-run are budgets of the specification.
+Measured figures come from run r20, which repeated the release run of
+release 2.2 (run r19) on its commit in an empty build folder and gave a
+GDS equal byte for byte to r19's, unless a section names another run. The
+corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast
+(1.32 V, -40 C). Figures without a run are budgets of the specification.
 
 2 Ports and Budgets
 ===================
@@ -73,8 +70,8 @@ every port has 40% of the 40 ns period, or 16 ns.
 
 The stream pins lie in channel 2, from 1,148.70 to 1,309.14 um above the
 south edge on both sides, and the south pins lie from 888.00 to 1,516.32 um
-east of the west edge, with ``clk`` at 1,516.32 um (run r09, unchanged in
-the abstract of run r17). The signal pins are on Metal3 at the west and
+east of the west edge, with ``clk`` at 1,516.32 um (run r20, as in run
+r09). The signal pins are on Metal3 at the west and
 east edges and on Metal2 at the south edge. The LEF abstract gives every
 pin exactly.
 
@@ -84,7 +81,7 @@ pin exactly.
 Every output is driven from a register through buffers alone, and every
 input reaches its registers through one port buffer (section 6). The
 registers behind each port group and the sign-off slack of their paths in
-func are given below (run r17, setup at the slow corner at each grade and
+func are given below (run r20, setup at the slow corner at each grade and
 hold at the fast corner). Hold does not depend on the period, and the two
 sign-off runs give the same hold slack at every port group, so it is given
 once. A dash marks a hold path that the reports do not list (section 8).
@@ -96,26 +93,27 @@ Ports              Registers                               Setup    Setup    Hol
                                                            103 MHz  120 MHz
                                                            ns       ns       ns
 =================  ======================================  =======  =======  =======
-s_axis_tdata,      skid buffer and main register of the    +2.004   +0.629   +0.152
+s_axis_tdata,      skid buffer and main register of the    +1.815   +0.440   +0.163
 tvalid, tlast      input parser, enable of its clock gate
-s_axis_tready      ready register of the input parser      +4.436   +3.061   +0.285
-m_axis_tdata,      output registers of the result stream   +2.601   +1.226   +0.311
+s_axis_tready      ready register of the input parser      +4.127   +2.752   +0.375
+m_axis_tdata,      output registers of the result stream   +2.914   +1.539   +0.303
 tvalid, tlast
-m_axis_tready      output registers and pop flag of the    +2.065   +0.690   +0.184
+m_axis_tready      output registers and pop flag of the    +1.950   +0.575   +0.233
                    result stream
-scan_in            first flop of each chain                +4.026   +3.201   +0.105
-scan_out           last flop of each chain                 +4.336   +3.511   +0.234
-tms, tdi           TAP state and shift registers, rising   +57.000  +57.000  --
+scan_in            first flop of each chain                +4.129   +3.304   +0.149
+scan_out           last flop of each chain                 +4.419   +3.594   +0.228
+tms, tdi           TAP state and shift registers, rising   +56.567  +56.567  --
                    ``tck``
-tdo                TAP output register, falling ``tck``    +9.014   +9.014   +50.188
+tdo                TAP output register, falling ``tck``    +9.046   +9.046   +50.179
 =================  ======================================  =======  =======  =======
 
 The mbist figures equal those of func. The worst setup path of the whole
 block in func and mbist runs at the slow corner from the read data of
-model bank 3 to its capture register (``captured[49]``), with +1.847 ns at
-103 MHz and +0.472 ns at 120 MHz. At the typical and fast corners it runs
-from ``m_axis_tready`` to the output register of ``m_axis_tdata[33]`` in
-the result stream.
+model bank 3 to its capture register (``captured[56]``), with +1.704 ns at
+103 MHz and +0.329 ns at 120 MHz. At the typical and fast corners it runs
+from ``m_axis_tready`` to the output register of ``m_axis_tdata[43]`` in
+the result stream. The worst setup path from the ``s_axis`` inputs ends at
+the enable of the input parser's clock gate.
 
 2.3 Hold at the Ports
 ---------------------
@@ -126,23 +124,23 @@ below is therefore the time by which the chip's launching registers may be
 clocked earlier, or its capturing registers later, than the block's mean
 arrival, when the logic outside adds no delay. The hold uncertainty of
 0.05 ns is already taken. The figures are those of func and mbist, which
-agree, and hold for both grades, whose sign-off runs agree (run r17).
+agree, and hold for both grades, whose sign-off runs agree (run r20).
 
 ======================  =======  =======  =======
 Ports                   slow     typical  fast
 ======================  =======  =======  =======
-s_axis inputs           +0.457   +0.263   +0.152
-s_axis_tready           +0.851   +0.483   +0.285
-m_axis outputs          +0.789   +0.477   +0.311
-m_axis_tready           +0.710   +0.367   +0.184
-scan_in                 +0.395   +0.207   +0.105
-scan_out                +0.724   +0.403   +0.234
+s_axis inputs           +0.516   +0.292   +0.163
+s_axis_tready           +1.113   +0.635   +0.375
+m_axis outputs          +0.835   +0.488   +0.303
+m_axis_tready           +0.791   +0.426   +0.233
+scan_in                 +0.469   +0.274   +0.149
+scan_out                +0.698   +0.392   +0.228
 ======================  =======  =======  =======
 
 The fast corner binds. With no delay outside the block, the front end's
-registers may be clocked at most 0.152 ns before and 0.285 ns after the
-block's mean arrival, and the bridge's at most 0.184 ns before and
-0.311 ns after it.
+registers may be clocked at most 0.163 ns before and 0.375 ns after the
+block's mean arrival, and the bridge's at most 0.233 ns before and
+0.303 ns after it.
 
 3 Clocks and Modes
 ==================
@@ -193,25 +191,22 @@ Specification, section 12). The grades differ only in the period of
 asynchronous inputs ``rst_n`` and ``trst_n``, which is one core period of
 the grade. The port budgets of section 2.1 stay in nanoseconds, and scan
 shift and ``tck`` are the same in both. The files and the measured slack of
-each grade are given below (runs r17 and r18, worst over all modes, setup
-at the slow corner and hold at the fast corner).
+each grade are given below (run r20, worst over all modes, setup at the
+slow corner and hold at the fast corner).
 
 ==========================  ==========================  ==============================
 Item                        103 MHz                     120 MHz
 ==========================  ==========================  ==============================
 clk in func and mbist       9.708 ns                    8.333 ns
 sign-off configuration      signoff/uhuru_sme.toml      signoff/uhuru_sme_120.toml
-sign-off verdict, 2.0       SIGNOFF PASS                SIGNOFF PASS
-configuration of 2.1        signoff/uhuru_sme_eco.toml  signoff/uhuru_sme_eco_120.toml
-sign-off verdict, 2.1       SIGNOFF PASS                SIGNOFF PASS
+sign-off verdict            SIGNOFF PASS                SIGNOFF PASS
 hand-off constraints        sdc/103/, sdc/103/CORNER/   sdc/120/, sdc/120/CORNER/
 power and tap figures       power_103.csv,              power_120.csv,
                             taps_103.csv                taps_120.csv
-setup at sign-off           +1.847 ns                   +0.472 ns
-hold at sign-off            +0.089 ns                   +0.089 ns
-setup with fill, 2.0        +1.841 ns                   +0.466 ns
-setup with fill, 2.1        +1.840 ns                   +0.465 ns
-hold with fill              +0.102 ns                   +0.102 ns
+setup at sign-off           +1.704 ns                   +0.329 ns
+hold at sign-off            +0.087 ns                   +0.087 ns
+setup with fill             +1.647 ns                   +0.272 ns
+hold with fill              +0.088 ns                   +0.088 ns
 ==========================  ==========================  ==============================
 
 The slack with fill is that of the project's check with the layout tool's
@@ -230,16 +225,16 @@ section 2 count from that mean on both sides. The mean is taken over all
 registers on ``clk``, and the block's own port registers are held within
 the port skew below of it. The mean arrival, the largest distance of a port
 register from it (port skew) and the latest sink of the tree are given
-below for each corner (run r17). The latest sink is held to 3.0 ns at the
+below for each corner (run r20). The latest sink is held to 3.0 ns at the
 slow corner.
 
 ============  ===========  =========  ===========  ===========
 Corner        clk mean     Port skew  clk latest   tck mean
               arrival ns   ns         sink ns      arrival ns
 ============  ===========  =========  ===========  ===========
-slow          2.556        0.132      2.895        0.956
-typical       1.603        0.102      1.840        0.610
-fast          1.075        0.087      1.266        0.416
+slow          1.987        0.145      2.431        0.875
+typical       1.248        0.092      1.471        0.558
+fast          0.838        0.069      0.972        0.376
 ============  ===========  =========  ===========  ===========
 
 The mean arrival is the same in all three modes. It does not depend on the
@@ -247,11 +242,11 @@ period, and the sign-off runs of both grades give the same figures.
 ``tck`` is balanced with nothing at the top, and its figures are given for
 timing the test port. The mean arrival and port skew are sign-off's, whose
 extraction leaves the metal fill out. The latest sink is the project's
-clock check's, which counts the fill. The fill puts the mean arrival at
-the flops on ``clk`` 0.044 ns later at the slow corner and 0.017 ns later
-at the fast corner than the same layout without it (run r17, ``make
-fill-timing``), so the chip should balance to the table's mean plus that
-shift.
+clock check's, with the layout tool's extraction of each corner, which
+counts the fill. The fill's shift of the mean arrival was not measured on
+this layout (section 8). The fill moved the latest sink at the slow corner
+from 2.333 to 2.431 ns (run r19), so the chip should allow for a mean
+arrival up to about 0.1 ns later than the table's.
 
 4 Resets
 ========
@@ -331,7 +326,7 @@ abstract blocks Metal1 to TopMetal1 over the whole outline. The rest of
 TopMetal2 over the block belongs to the chip, whose TopMetal2 grid must
 connect to every tap. The chip sizes its grid for the 120 MHz grade, which
 draws the larger current. The taps and the current through each at full
-load are given below for both grades, 120 MHz first (run r17, typical
+load are given below for both grades, 120 MHz first (run r20, typical
 corner, extracted parasitics, testbench activity at the grade's period).
 The bound puts the SRAMs at the datasheet figures of Uhuru-SME
 Specification, section 9.2, taken at the grade's clock, and scales each
@@ -346,22 +341,23 @@ Tap                       120 MHz, mA                103 MHz, mA
 Rail   Edge   Centre x    Full     1.25 x   1.25 x   Full     1.25 x   1.25 x
               um          load     full     bound    load     full     bound
 =====  =====  ==========  =======  =======  =======  =======  =======  =======
-VDD    north  298.44      17.17    21.47    46.65    14.74    18.43    40.04
-VSS    north  948.44      14.63    18.29    39.74    12.56    15.70    34.12
-VDD    north  1,498.44    13.59    16.98    36.90    11.66    14.58    31.68
-VSS    north  2,148.44    13.88    17.35    37.69    11.91    14.89    32.35
-VDD    north  2,698.44    17.26    21.57    46.87    14.81    18.52    40.23
-VSS    south  348.44      16.89    21.12    45.89    14.50    18.13    39.38
-VDD    south  898.44      12.71    15.89    34.52    10.91    13.64    29.64
-VSS    south  1,548.44    12.64    15.81    34.34    10.86    13.57    29.49
-VDD    south  2,098.44    13.10    16.37    35.58    11.25    14.06    30.54
-VSS    south  2,748.44    15.78    19.72    42.85    13.54    16.93    36.78
+VDD    north  298.44      17.04    21.29    46.27    14.62    18.28    39.71
+VSS    north  948.44      14.34    17.93    38.95    12.32    15.40    33.44
+VDD    north  1,498.44    13.36    16.70    36.29    11.47    14.34    31.15
+VSS    north  2,148.44    13.85    17.31    37.61    11.89    14.86    32.28
+VDD    north  2,698.44    17.30    21.63    47.00    14.86    18.57    40.34
+VSS    south  348.44      16.77    20.97    45.56    14.40    18.00    39.11
+VDD    south  898.44      12.52    15.64    33.99    10.75    13.43    29.18
+VSS    south  1,548.44    12.52    15.65    34.00    10.75    13.44    29.19
+VDD    south  2,098.44    13.07    16.34    35.49    11.22    14.02    30.47
+VSS    south  2,748.44    15.80    19.75    42.92    13.57    16.96    36.84
 =====  =====  ==========  =======  =======  =======  =======  =======  =======
 
-At 120 MHz, VDD carries 73.83 mA and VSS 73.82 mA at full load, and each
-rail carries 92.28 mA at 1.25 times full load and 200.51 mA at 1.25 times
-the bound. At 103 MHz each rail carries 63.38 mA at full load, 79.23 mA at
-1.25 times full load and 172.12 mA at 1.25 times the bound.
+At 120 MHz, VDD carries 73.28 mA and VSS 73.29 mA at full load, VDD
+91.60 mA and VSS 91.61 mA at 1.25 times full load, and VDD 199.03 mA and
+VSS 199.04 mA at 1.25 times the bound. At 103 MHz each rail carries
+62.92 mA at full load and 78.65 mA at 1.25 times full load, and VDD
+170.85 mA and VSS 170.86 mA at 1.25 times the bound.
 
 5.2 IR-Drop Share
 -----------------
@@ -370,31 +366,31 @@ The specification limits the static drop to 2% of 1.2 V (24 mV) at 1.25
 times full-load power. The project's IR check measures the drop inside the
 block from its taps, with every tap held at the ideal supply. The drop on
 each rail and what the worse rail leaves for the chip's grid up to the taps
-are given below for both grades (run r17).
+are given below for both grades (run r20).
 
 ===============================  =========  =========  ===================
 Condition                        VDD drop   VSS drop   Left for the chip
 ===============================  =========  =========  ===================
-120 MHz, full load               7.02 mV    7.50 mV
-120 MHz, 1.25 x full load        8.78 mV    9.37 mV    14.63 mV (1.22%)
-120 MHz, 1.25 x bound, estimate  19.08 mV   20.36 mV   3.64 mV (0.30%)
-103 MHz, full load               6.03 mV    6.43 mV
-103 MHz, 1.25 x full load        7.54 mV    8.04 mV    15.96 mV (1.33%)
-103 MHz, 1.25 x bound, estimate  16.38 mV   17.47 mV   6.53 mV (0.54%)
+120 MHz, full load               6.74 mV    7.37 mV
+120 MHz, 1.25 x full load        8.42 mV    9.22 mV    14.78 mV (1.23%)
+120 MHz, 1.25 x bound, estimate  18.29 mV   20.02 mV   3.98 mV (0.33%)
+103 MHz, full load               5.78 mV    6.33 mV
+103 MHz, 1.25 x full load        7.23 mV    7.91 mV    16.09 mV (1.34%)
+103 MHz, 1.25 x bound, estimate  15.70 mV   17.19 mV   6.81 mV (0.57%)
 ===============================  =========  =========  ===================
 
-At 1.25 times full load the block takes 0.78% of the 2% at 120 MHz and
-0.67% at 103 MHz. Until the SRAM power is confirmed, the chip should plan
-its grid against the bound at 120 MHz, which leaves it 3.64 mV. Sign-off's
-own static analysis of the workload at full load gives 0.459% on VDD and
-0.530% on VSS at 120 MHz, and 0.394% and 0.455% at 103 MHz, against its
-limit of 1.6% (run r17).
+At 1.25 times full load the block takes 0.77% of the 2% at 120 MHz and
+0.66% at 103 MHz. Until the SRAM power is confirmed, the chip should plan
+its grid against the bound at 120 MHz, which leaves it 3.98 mV. Sign-off's
+own static analysis of the workload at full load gives 0.449% on VDD and
+0.529% on VSS at 120 MHz, and 0.386% and 0.454% at 103 MHz, against its
+limit of 1.6% (run r20).
 
 5.3 Power Figures
 -----------------
 
 The power budgets and the figures measured on the routed block are given
-below for both grades (run r17, typical corner, extracted parasitics,
+below for both grades (run r20, typical corner, extracted parasitics,
 testbench activity at the grade's period). Full load is a top-level search
 with the bound off and every engine busy. The SRAM figures rest on the
 kit's typical Liberty alone and are estimates, as is the bound, which puts
@@ -404,25 +400,25 @@ Uhuru-SME Specification, section 9.2, worked out at 103 MHz.
 =========  ====================  ======================  ======================
 Condition  Budget                103 MHz                 120 MHz
 =========  ====================  ======================  ======================
-full load  about 146 mW, about   76.059 mW, 45.867 mW    88.590 mW, 53.427 mW
+full load  about 146 mW, about   75.505 mW, 45.869 mW    87.943 mW, 53.430 mW
            100 mW in the SRAMs   in SRAMs (bound         in SRAMs (bound
-                                 129.835 mW, 99.642 mW   151.250 mW,
+                                 129.278 mW, 99.642 mW   150.601 mW,
                                  in SRAMs)               116.088 mW in SRAMs)
-ROI load   cells at most 35% of  2.383 mW, cells 5.2%    2.767 mW, cells 5.2%
+ROI load   cells at most 35% of  2.304 mW, cells 5.0%    2.674 mW, cells 5.0%
            their full-load       of their full-load      of their full-load
            power                 power                   power
-idle       cells at most 15% of  0.404 mW, cells 1.3%    0.462 mW, cells 1.3%
+idle       cells at most 15% of  0.362 mW, cells 1.2%    0.412 mW, cells 1.1%
            their full-load       of their full-load      of their full-load
            power                 power                   power
 =========  ====================  ======================  ======================
 
-The standard cells draw 30.193 mW at full load at 103 MHz and 35.162 mW at
+The standard cells draw 29.636 mW at full load at 103 MHz and 34.513 mW at
 120 MHz. No SRAM access in the full-load and ROI-load windows went unused at
 either grade. Sign-off's own power analysis of the full-load window gives
-81.902 mW at 103 MHz, 46.393 mW of it in the SRAMs, and 95.393 mW at
-120 MHz, 54.041 mW of it in the SRAMs (run r17). At 120 MHz the bound lies
-above the full-load budget (151.250 against about 146 mW), while the
-measured full-load power is 88.590 mW.
+81.364 mW at 103 MHz, 46.396 mW of it in the SRAMs, and 94.764 mW at
+120 MHz, 54.044 mW of it in the SRAMs (run r20). At 120 MHz the bound lies
+above the full-load budget (150.601 against about 146 mW), while the
+measured full-load power is 87.943 mW.
 
 5.4 Fill and Density
 --------------------
@@ -433,30 +429,29 @@ GatPoly needs no fill. TopMetal2 holds only the ten supply taps, and over
 the rest of the block it is the chip's. The abstract still blocks Metal1
 to TopMetal1 over the whole outline, so the chip puts neither routes nor
 fill on those layers inside it. The global densities of the released GDS
-are given below, against the kit's bounds (run r17, the fill script's own
+are given below, against the kit's bounds (run r20, the fill script's own
 figures).
 
 ==========  =======  =======  =======  ==========  =====================
 Layer       Drawn %  Fill %   Total %  Bounds %    Margin, points
 ==========  =======  =======  =======  ==========  =====================
-Activ       29.04    8.38     37.42    35 to 55    2.42 to the minimum
-Metal1      23.72    14.98    38.70    35 to 60    3.70 to the minimum
-Metal2      16.61    27.19    43.79    35 to 60    8.79 to the minimum
-Metal3      19.39    25.13    44.51    35 to 60    9.51 to the minimum
-Metal4      20.98    25.88    46.86    35 to 60    11.86 to the minimum
-Metal5      17.49    22.31    39.80    35 to 60    4.80 to the minimum
+Activ       29.01    8.39     37.40    35 to 55    2.40 to the minimum
+Metal1      23.66    15.02    38.68    35 to 60    3.68 to the minimum
+Metal2      16.57    27.45    44.03    35 to 60    9.03 to the minimum
+Metal3      19.33    25.04    44.36    35 to 60    9.36 to the minimum
+Metal4      20.97    26.10    47.07    35 to 60    12.07 to the minimum
+Metal5      17.43    22.49    39.92    35 to 60    4.92 to the minimum
 TopMetal1   20.45    22.18    42.63    25 to 70    17.63 to the minimum
 ==========  =======  =======  =======  ==========  =====================
 
-Sign-off's density deck was not run on the GDS of run r17, so these are
-the fill script's figures, which count the drawn shapes and the fill
-apart. On the GDS of release 1.2 the script's totals equalled the deck's
-to 0.01 point and every 800 x 800 um window rule passed (run r16). The
-script reports neither GatPoly nor TopMetal2, and the deck put them at
-23.15% and 0.15% on release 1.2 (run r16). The deck's only marker there was
-TM2.c, the global minimum of TopMetal2. The chip's fill and grid over the
-block must bring TopMetal2 to at least 25%, and the block leaves all
-of TopMetal2 but its taps free for them.
+Sign-off's density deck was not run on the GDS of release 2.2, so these
+are the fill script's figures, which count the drawn shapes and the fill
+apart, and the 800 x 800 um window rules were not checked on it. On the
+GDS of release 1.2 the script's totals equalled the deck's to 0.01 point
+(run r16). The script reports neither GatPoly nor TopMetal2. TopMetal2
+holds the ten 24 x 40 um taps alone, 0.15% of the die, so the chip's fill
+and grid over the block must bring it to the kit's global minimum of 25%.
+The block leaves all of TopMetal2 but its taps free for them.
 
 The metal fill keeps 10 um from the die edge, so the chip's routes reach
 the pins and its own fill outside the outline meets no block fill there.
@@ -464,18 +459,16 @@ It keeps 2 um from the block's clock wires and 1 um from its other metal.
 The metal and TopMetal1 fill is held in the layout database, and the
 layout tool's extraction counts it. The hand-off SPEFs are extracted with
 it, as a comment line in each says with the number of fill shapes
-(579,618 in run r17). On the layout of release 1.2 the fill added 6.0% to
-the block's total net capacitance (708.5 pF against 668.2 pF, nominal,
-run r16). Sign-off's extraction leaves the fill out (run r16), so
-sign-off's figures in these notes (sections 2.2 and 2.3, the mean arrival
-and port skew of section 3.4, and sign-off's own power and drop in
+(583,272 in run r20). Sign-off's extraction leaves the fill out (run
+r16), so sign-off's figures in these notes (sections 2.2 and 2.3, the mean
+arrival and port skew of section 3.4, and sign-off's own power and drop in
 sections 5.2 and 5.3) are those of the layout without fill. The project's
 own figures (the latest sink, power, drop and tap currents) and the
 hand-off views include it. Activ fill is in the GDS alone.
 
 The timing with fill was read at both grades in every mode at the slow and
 fast corners, with the layout tool's extraction of the filled database
-(run r17, the project's own check of the timing with fill). The worst
+(run r20, the project's own check of the timing with fill). The worst
 slack of each mode is given below, with sign-off's figure without fill in
 parentheses.
 
@@ -483,33 +476,30 @@ parentheses.
 Mode   Setup, slow        Setup, slow        Hold, fast
        103 MHz, ns        120 MHz, ns        both grades, ns
 =====  =================  =================  =================
-func   +1.841 (+1.847)    +0.466 (+0.472)    +0.102 (+0.089)
-mbist  +1.841 (+1.847)    +0.466 (+0.472)    +0.102 (+0.089)
-shift  +3.752 (+4.010)    +2.377 (+2.635)    +0.102 (+0.089)
+func   +1.647 (+1.704)    +0.272 (+0.329)    +0.088 (+0.087)
+mbist  +1.647 (+1.704)    +0.272 (+0.329)    +0.088 (+0.087)
+shift  +4.060 (+4.305)    +2.685 (+2.930)    +0.088 (+0.087)
 =====  =================  =================  =================
 
 With the fill, the worst setup path of func and mbist ends at the enable
 of the input parser's clock gate (``u_clock_reset.u_ingest_gate``), and
-the worst hold path at a TAP status synchronizer. Against the same layout
-without fill, timed with the same extraction at 120 MHz, the fill took
-0.041 ns of setup slack on average at sign-off's 20 worst setup endpoints
-of func (from 0.084 ns taken to 0.012 ns given), added 0.006 ns of hold
-on average at the fast corner, and moved the latest clock sink from 2.831
-to 2.895 ns at the slow corner (run r17, ``make fill-timing``). Its effect
-on power was not measured on this layout. On the layout of release 1.2 it
-raised the standard-cell power at full load from 29.555 to 29.990 mW (run
-r16).
+the worst hold path at a TAP status synchronizer. The two extractions
+differ even without fill (668.17 against 659.55 pF at the typical corner
+on release 1.2, run r16), so the differences in the table are not the
+fill's effect alone. Apart from the latest clock sink (section 3.4), the
+fill's effect on timing, clock arrival and power was not measured on this
+layout, because ``make fill-timing`` was not run and no layout without
+fill was simulated.
 
 6 Antennas at the Block Edge
 ============================
 
-Every signal pin meets one port buffer or inverter and no other gate
-(run r09, and again in sign-off's timing tables of run r17), so a chip
-wire that ends on a block pin charges that one gate. The final layout
-holds 28 antenna diodes (sg13g2_antennanp), 25 of them on ``s_axis_tdata``
-inputs and three on internal nets, and sign-off's antenna check found no
-net that breaks an antenna rule (run r17, against 36 diodes in the layout
-of run r16).
+Every signal pin meets one port buffer and no other gate (run r20,
+sign-off's timing tables), so a chip wire that ends on a block pin charges
+that one gate. The final layout holds 31 antenna diodes
+(sg13g2_antennanp), 30 of them on ``s_axis_tdata`` inputs and one on an
+internal net, and sign-off's antenna check found no net that breaks an
+antenna rule (run r20).
 The abstract gives the block's side of every pin in the terms that the
 chip's router checks:
 
@@ -531,10 +521,10 @@ a jump to a higher layer near the pin.
 
 The views of the routed block are built by ``make handoff`` in
 build/handoff/ and checked before a manifest is written. They are taken
-from the changed layout of release 2.1, its netlist and parasitics, and
-from the power and tap figures of the project's own checks at each grade
-on it. The layout, the
-netlist, the parasitics and the timing models are one set for both grades.
+from release 2.2's layout, its netlist and parasitics, and from the power
+and tap figures of the project's own checks at each grade on it. The
+layout, the netlist, the parasitics and the timing models are one set for
+both grades.
 The constraints and the power and tap figures come once for each grade. The
 files are listed below.
 
@@ -576,13 +566,12 @@ The block's own constraints count the port budgets from the register
 nearest the mean clock arrival, which a procedure of the sign-off machine
 finds on the routed block. The hand-off sets hold its result written out,
 so a chip run needs no file outside them. The register differs by corner
-(for ``clk`` at the slow corner a score adder's register, at the fast one
-a skid register of the input parser), so each corner has its own set, and
-one register for all three corners missed the ``tck`` slacks by up to
-1.5 ps. ``make handoff`` times the routed block flat with the block's
+(for ``clk`` at the slow corner a write-data register of the model store,
+at the fast one a register of the bank crossbar), so each corner has its
+own set. ``make handoff`` times the routed block flat with the block's
 constraints and with each corner's set, and requires every port slack to
 agree within 1 ps. All 157 ports agreed to 0.00 ps at both grades and
-three corners (run r18). In the timing models' stand-in top the procedure
+three corners (run r20). In the timing models' stand-in top the procedure
 counts from the clock edge, as the grade sets do.
 
 7.2 Timing Models
@@ -613,9 +602,9 @@ shift  paths only  the scan paths are in the arcs, but the 40 ns clock and
 
 The comparison timed the models and the flat block under the functional
 constraints of each grade, 623 figures a corner. The largest difference
-was 11.7 ps at the slow corner (the falling setup of ``s_axis_tdata[5]``)
-at both grades, against a tolerance of 20 ps or 2% of the flat figure
-(run r17, model_check.rpt). The models include the block's 5%
+was 15.5 ps at the slow corner (the falling setup of
+``s_axis_tdata[14]``) at both grades, against a tolerance of 20 ps or 2%
+of the flat figure (run r20, model_check.rpt). The models include the block's 5%
 on-chip-variation derate and must not be derated again at the top.
 Exceptions with -through or -to are left out, which can only make the
 models tighter. Their input hold times and clock-to-output arcs count from
@@ -627,102 +616,28 @@ parasitics scale the nominal extraction's capacitance by 1.12 and 0.88.
 7.3 Spare Cells and Metal-Only ECO
 ----------------------------------
 
-The block holds 41 groups of spare cells (run r17), placed over the logic
-by the rule of Uhuru-SME Specification, section 8.6, so that a logic fix
-found at chip level can be made in the metal and via layers alone. The
-hand-off's spares.csv lists every spare with its group, kind, cell, place
-and orientation. Each group holds two scan flops with reset, two NAND2,
-two NOR2, an AOI21, an OAI21, an XOR2, a MUX2, two inverters and two
-buffers, and two groups near the core centre also hold a clock gate. No
-logic cell is farther than 320 um from the centroid of a group (310.4 um
-at most, run r17). Every spare input is tied low by a tie cell of its
-group and every output is open.
+The block holds 42 groups of spare cells, placed over the logic by the
+rule of Uhuru-SME Specification, section 8.6, so that a logic fix found at
+chip level can be made in the metal and via layers alone. Each group holds
+two scan flops with reset, two NAND2, two NOR2, an AOI21, an OAI21, an
+XOR2, a MUX2, two inverters and two buffers, and two groups near the core
+centre also hold a clock gate. This gives 590 spares and 212 tie cells,
+1.43% of the logic area. No logic cell is farther than 320 um from the
+centroid of a group (298.3 um at most, run r20). Every spare input is tied
+low by a tie cell of its group and every output is open. The hand-off's
+spares.csv lists every spare and tie with its group, kind, cell, place,
+orientation and use, and release 2.2 uses none of the 802.
 
-A change is made on the routed database of the release by
-``make spare-eco ECO_CHANGES=FILE``. The change list holds one change a
-line, as follows.
-
-=============================  ==============================================
-Line                           Effect
-=============================  ==============================================
-``create_net NAME``            adds a signal net, which must not exist yet
-``disconnect INSTANCE/PIN``    takes a connected pin off its net
-``connect INSTANCE/PIN NET``   puts an open pin on an existing signal net
-=============================  ==============================================
-
-The stage copies the released database into a flow variant of its own and
-removes its fill. It then applies the changes, routes the touched nets
-again on the global and detailed routers' incremental runs, and checks
-antennas. Repair may change layers only, because a diode would be a new
-cell. The stage fails and writes nothing when a change leaves a spare
-input open, connects a pin that is still on a net, leaves a net with two
-drivers, or when any instance differs afterwards in master, place or
-orientation. The variant is then filled and streamed as the release is,
-the Activ fill of its GDS is compared with that of the released GDS, and
-the changed netlist is proved equal to the RTL, or for a change of
-function to the patched RTL. The Activ fill is the only
-part of the layout that lives in the GDS alone, so the project's own
-comparison covers it alone and leaves the cells, their placement and the
-other layers below Metal1 to sign-off. Last, every mode is timed at the
-slow and fast corners and at both grades with the layout tool's
-extraction, which counts the fill where sign-off's does not, and the stage
-fails when the changed layout has less than 0.2 ns of setup at the slow
-corner or 0.03 ns of hold at the fast corner in any mode. Only a change that passes all four, and
-the sign-off below, is taken to the chip, which then needs new masks from
-Metal1 up. A functional fix is proved against the corrected RTL instead.
-
-The ECO stage has its own sign-off configurations,
-signoff/uhuru_sme_eco.toml at 103 MHz and signoff/uhuru_sme_eco_120.toml
-at 120 MHz, which ``make spare-eco-signoff`` runs on the changed DEF and
-GDS with each grade's limits and modes. Their frozen table starts from the
-release's final DEF, written from the database that make rebuilds, because
-sign-off refuses the layout tool's database schema. It keeps the base
-layers, the placement, the clock tree, the ports, the pins, the pin order,
-the outline and the wiring of TopVia1 to TopMetal2. The goals allow no cell
-to be added, removed, resized or moved. Sign-off counts the fill as one
-more rerouted net whenever the refill moves a fill shape, so its
-nets_rerouted is the change script's count plus one (run r18).
-
-Release 2.1 is the first change of function made so (Uhuru-SME
-Specification, section 13). Its change list, flow/eco_changes/bound_used.txt,
-takes five spares of groups 15 and 16 into use, a NOR2 and a buffer of
-group 15 and an inverter, a NOR2 and the MUX2 of group 16, and puts the
-MUX2 in front of the result register that drives trailer bit 7. Fifteen
-nets were routed again with no routing or antenna violation, the changed
-netlist was proved equal to the patched RTL, and every mode kept its
-worst slack with the fill at both grades (run r18). The sign-off
-configurations name the patched copy of the sources in their design files
-(design_eco.json, design_eco_120.json) and the patched RTL's synthesis,
-and judge the changed layout with the release bars.
-
-Run r17 made the stage's scratch change on the 120 MHz layout: the two
-buffers of group 08 in series into net _20132_, in front of
-``_48224_/C1``, which had 4.38 ns of setup at the slow corner and 0.36 ns
-of hold at the fast corner. Four nets were routed again with no routing or
-antenna violation, the Activ fill was equal to the release's, the changed
-netlist was proved equal to the RTL, and every mode kept its worst slack
-with the fill at 120 MHz. Sign-off of the changed layout then ended in
-SIGNOFF PASS at both grades with 30 checks, with every frozen item
-unchanged, DRC and LVS clean, and no cell added, removed, resized or moved
-(5 nets rerouted).
-
-On the layout of release 1.2, with the former comparison of every
-front-end layer of the GDS and without the ECO sign-off, run r15 put the
-two buffers of group 14 in series into net _25804_, which
-had over 5 ns of setup slack: four nets were routed again with no routing
-or antenna violation, the front-end layers (11 layers, 38,141 shapes,
-Activ fill included) were equal to the release's, the netlist was proved
-equal to the RTL, and the worst slacks at both corners did not move. The
-stage took 13 minutes, most of it the fill. A copy of the released GDS
-with one cell moved by 0.48 um failed the front-end comparison, and the
-stage failed on each of ten bad change lists and script copies. Sign-off's
-DRC and LVS were not run on that changed GDS.
-
-The spare check (``make check-spares``) and the spare map read the change
-list. A spare that the list takes into use must have every input on a
-signal net and a loaded output, and every other spare must still be tied
-and open. The map marks each spare as used or free, and release 2.1 uses 5
-of the 783.
+A metal-only change on release 2.2's layout has no make target in this
+release. The stage that made release 2.1's change (eco.mk and
+flow/spare_eco.tcl, with the sign-off configurations
+signoff/uhuru_sme_eco.toml and signoff/uhuru_sme_eco_120.toml) is kept in
+the tree outside the build and runs at release 2.1's commit (dbcee99), on
+release 2.0's layout. It was not run on release 2.2's layout. A change on
+release 2.2 needs the stage adapted to this layout and taken into the
+build again, with its sign-off configurations reading release 2.2's final
+DEF and sources. Such a change needs new masks from Metal1 up and a new
+hand-off.
 
 8 Not Run and Estimates
 =======================
@@ -747,38 +662,28 @@ The points below were not run, or rest on an estimate.
   held high in shift.
 * Equivalence was proved with ``scan_en`` at 0 and without the scan
   outputs. Sign-off's comparison with the RTL rests on 20,000 random cycles
-  for 1,529 of its 23,814 compare points at both grades (run r17).
+  for 1,566 of its 23,814 compare points at both grades (run r20).
 * The fast corner pairs the cells at -40 C with the SRAM views at -55 C, the
   nearest that the PDK provides.
 * Sign-off's release runs check the kit's main deck alone, without its
   extra rules and density rules. Neither the extra rules nor the density
-  deck was run on the GDS of run r17, so the densities of section 5.4 are
-  the fill script's own and the window rules were not checked. On the GDS
-  of release 1.2 the nine decks of the main and extra rules ended without a
-  marker and the density deck's one marker was TM2.c (run r16). DRC and LVS
-  take the SRAM macros as the kit's black boxes.
+  deck was run on the GDS of release 2.2, so the densities of section 5.4
+  are the fill script's own and the window rules were not checked. DRC and
+  LVS take the SRAM macros as the kit's black boxes.
 * Sign-off's extraction leaves the metal fill out, so its timing, power
   and drop figures are of the layout without fill (section 5.4). This was
-  shown in run r16 and not looked at again in run r17. The layout tool's
-  extraction counts the fill, and whether it treats the fill as floating
-  or tied was not looked into. The port figures of sections 2.2 and 2.3
-  were not read with the fill.
-* The fill's effect on the layout of run r17 was not measured, because no
-  layout without fill was timed or simulated with the layout tool's
-  extraction. The shift of the mean clock arrival, the capacitance added
-  and the change of standard-cell power in sections 3.4 and 5.4 are those
-  of release 1.2 (run r16).
+  shown in run r16 and not looked at again on release 2.2. The layout
+  tool's extraction counts the fill, and whether it treats the fill as
+  floating or tied was not looked into. The port figures of sections 2.2
+  and 2.3 were not read with the fill.
+* The fill's effect on release 2.2 was measured only at the latest clock
+  sink (section 3.4). Its shift of the mean clock arrival, the capacitance
+  that it adds and its change of power were not measured on this layout.
 * The spare cells' flops sit in reset with their clock pins tied, so they
   draw leakage alone. Their power is in every figure of section 5. No
   spare was simulated in use.
-* The metal-only ECO stage was shown on one change in run r15, without
-  sign-off's DRC and LVS on the changed GDS. Its run r17, with the ECO
-  sign-off at both grades, and the change of release 2.1 (run r18) are
-  reported in section 7.3.
-* The changed netlist of release 2.1 differs from release 2.0's RTL, as
-  release 2.0's testbench shows on it (run r18), but the equivalence
-  checker's run on the two ended without a decision, so the difference is
-  not proved formally.
+* No metal-only change was made on release 2.2's layout, and the stage
+  for one was not run on it (section 7.3).
 * The hand-off views of this layout were checked by ``make handoff`` and
   their power, drop and tap figures are those of section 5. The views were
   not otherwise read for these notes. The one set of timing models was
